@@ -170,7 +170,9 @@ in the pipeline.
   16), two 128-bit words a row. The read side then takes one row every two
   cycles. When row 7 is written, the count advances, and the newest slot, its
   tag and the wrapped bit are updated. A frame dropped mid-way leaves the
-  count where it was.
+  count where it was. A frame under way when CAPTURING ends is finished; one
+  still unfinished at the next arming (the link stopped mid-frame) ends
+  there, so that no row of it is written while that arming replays.
 * Output spy. In CAPTURING, each live crossing is written to output spy slot
   = live count mod 64, and the newest slot and its tag are updated in the
   same way.

@@ -51,7 +51,7 @@ estimate_parasitics -placement
 report_finish cts_tree
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 

@@ -21,7 +21,7 @@ set overflow_first [route_globally first]
 # REPAIR
 # Parasitics from the global routes. Cells that the repair adds or moves are routed again incrementally.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

@@ -23,7 +23,13 @@ set clock_insertion_limits {lnk_clk 350 core_clk 350}
 
 # TIMING REPAIR
 set repair_corners {ss ff}
-set setup_margin_ps 5
+# The alignment lookup lost 27 ps from global route to extraction in the first full pass, so repair before routing
+# aims that far above zero.
+set setup_margin_ps 30
+# Slew on 15 nets reached 0.369 ns against 0.32 ns after extraction in the first full pass: the electrical repair
+# keeps a margin below the limits.
+set slew_margin_pct 15
+set cap_margin_pct 10
 set hold_margin_ps 12
 set hold_buffer_percent 40 ;# of the cells; scan links need many, see the flow notes
 

@@ -176,7 +176,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             connect_input [$latch findITerm CLK] [[$last findITerm CLK] getNet]
             set previous [odb::dbNet_create $block scan_lockup_${chain}_${crossings}_q]
             [$latch findITerm Q] connect $previous
-            place_near $latch {*}[$inst getLocation]
+            # Beside the flop whose leaf it shares, so that its clock pin is on a short leaf wire. Its output only
+            # shifts, at the shift period.
+            place_near $latch {*}[$last getLocation]
             incr lockups
             incr crossings
         }
@@ -196,8 +198,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$latch findITerm Q] connect $latch_net
     incr lockups
 
-    # The output port keeps the buffer that synthesis gave it, now fed by the latch beside it. The long wire is
-    # then on the latch's input, which has half a cycle until the latch opens.
+    # The output port keeps the buffer that synthesis gave it, now fed by the latch. The latch stands beside the
+    # last flop, on that flop's leaf wire: placed at the port, its clock pin hung on a long leaf wire with 75.6 ps
+    # of slew at TT against the sign-off's 60 (first full pass). scan_out is timed in shift only.
     set port [$block findBTerm ${scan_out_port}\[$chain\]]
     set port_net [$port getNet]
     set driver ""
@@ -208,7 +211,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "${scan_out_port}\[$chain\] has no port buffer"
     }
     connect_input [$driver findITerm A] $latch_net
-    place_near $latch {*}[$driver getLocation]
+    place_near $latch {*}[$last getLocation]
 }
 
 # Ties and nets left without a load

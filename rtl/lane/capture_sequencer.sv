@@ -121,6 +121,11 @@ module capture_sequencer (
         capture_frame <= capture_row && row_index != 3'd7;
         expected_row <= row_index + 3'd1;
       end
+      // A frame left unfinished by the previous capture ends at the arming cycle, so that its later rows are not
+      // written into the spy while this arming replays.
+      if (arm) begin
+        capture_frame <= 1'b0;
+      end
       second_half <= capture_row;
     end
   end
