@@ -125,7 +125,7 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.odb flow/stream.py
 # The Liberty model is written from the functional constraints without driving cells, one corner a session.
 VIEWS_DIR = $(LEVEL_DIR)/views
 VIEW_CORNERS = SS TT FF
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(design_top)_$(corner).lib)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(design_top)_$(corner)_nldm.lib)
 
 $(VIEWS_DIR)/$(LEVEL).model.sdc: constraints/$(LEVEL).func.sdc
 	@mkdir -p $(@D)
@@ -140,7 +140,7 @@ $(VIEWS_DIR)/$(design_top).v: $(LEVEL_DIR)/final.odb
 $(VIEWS_DIR)/$(design_top).lef: $(LEVEL_DIR)/final.odb flow/views_lef.tcl flow/platform.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,views_lef,env $(FLOW_ENV) $(OPENROAD) flow/views_lef.tcl)
-$(VIEWS_DIR)/$(design_top)_%.lib: $(LEVEL_DIR)/final.odb $(VIEWS_DIR)/$(LEVEL).model.sdc flow/views_lib.tcl \
+$(VIEWS_DIR)/$(design_top)_%_nldm.lib: $(LEVEL_DIR)/final.odb $(VIEWS_DIR)/$(LEVEL).model.sdc flow/views_lib.tcl \
 		flow/open_corner.tcl flow/platform.tcl flow/$(LEVEL).tcl flow/$(LEVEL)_finish.tcl
 	$(call run_stage,views_lib_$*,env $(FLOW_ENV) CORNER=$* $(OPENROAD) flow/views_lib.tcl)
 

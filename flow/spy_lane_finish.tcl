@@ -37,6 +37,9 @@ set hold_buffer_percent 40 ;# of the cells; scan links need many, see the flow n
 set route_adjustment 0.25
 set setup_route_limit_ps -20 ;# worst setup slack at which detailed routing may start
 
+# POST-ROUTE REPAIR
+set eco_setup_margin_ps 10
+
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

@@ -32,6 +32,14 @@ for cell in layout.each_cell():
 for gds in cell_gds:
     layout.read(gds)
 
+# HARDENED BLOCKS
+# A block's stream holds its own copies of the kit's cells, which replace the ones read above.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for gds in os.environ.get("STREAM_BLOCK_GDS", "").split():
+    layout.read(gds, block_options)
+black_boxes = set(os.environ.get("STREAM_BLACK_BOXES", "").split())
+
 merged = db.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(top_name)
@@ -39,7 +47,7 @@ merged_top.copy_tree(layout.cell(top_name))
 
 errors = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in black_boxes:
         print(f"cell {cell.name} has no layout")
         errors += 1
     if cell.name != top_name and cell.parent_cells() == 0:

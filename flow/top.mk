@@ -10,7 +10,7 @@ TOP_LANE_ESTIMATE_UM := 126 63
 
 ifneq ($(wildcard $(TOP_LANE_VIEWS)/spy_lane.lef),)
 TOP_LANE_LEF := $(TOP_LANE_VIEWS)/spy_lane.lef
-TOP_LANE_LIB := $(TOP_LANE_VIEWS)/spy_lane_SS.lib
+TOP_LANE_LIB := $(TOP_LANE_VIEWS)/spy_lane_SS_nldm.lib
 else
 TOP_LANE_LEF := $(TOP_ESTIMATE_DIR)/spy_lane.lef
 TOP_LANE_LIB := $(TOP_ESTIMATE_DIR)/spy_lane.lib
@@ -48,25 +48,93 @@ $(TOP_ESTIMATE_DIR)/spy_lane.lef $(TOP_ESTIMATE_DIR)/spy_lane.lib &: $(TOP_ESTIM
 		openroad -no_init -exit flow/top_lane_estimate.tcl > $(TOP_ESTIMATE_DIR)/estimate.log 2>&1 \
 		|| { tail -20 $(TOP_ESTIMATE_DIR)/estimate.log; exit 1; }
 
+# A stamp holds the hashes of a top stage's inputs and is rewritten only when they change.
+define top_hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOP_ENV)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of castres_spy $(basename $(@F)) changed"; fi
+endef
+
 # SYNTHESIS
-$(TOP_DIR)/synth.v: $(TOP_JSON) $(top_files) flow/synth.tcl flow/top_synth.tcl $(TOP_COMMON)
+$(TOP_DIR)/stamps/synth.hash: $(TOP_JSON) $(top_files) flow/synth.tcl flow/top_synth.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.hash
 	$(call top_stage,synth,env $(TOP_ENV) PERIOD_PS=891 MACRO_LIBS="$(TOP_MACRO_LIBS)" SOURCES="$(top_files)" \
 		yosys -c flow/top_synth.tcl)
 	@tail -4 $(TOP_DIR)/reports/synth_stat.txt
 
 # PLACE STAGES
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SDC) flow/top_floorplan.tcl $(TOP_COMMON)
-	$(call top_stage,floorplan,env $(TOP_ENV) openroad -no_init -exit flow/top_floorplan.tcl)
+$(TOP_DIR)/stamps/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_SDC) flow/top_floorplan.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/scan.hash: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/scan.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/pdn.hash: $(TOP_DIR)/scan.odb flow/top_pdn.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/place_global.hash: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top_place_global.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/placed.hash: $(TOP_DIR)/place_global.odb $(TOP_SDC) flow/top_place.tcl $(TOP_COMMON) FORCE
+	$(top_hash_inputs)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan.hash
+	$(call top_stage,floorplan,env $(TOP_ENV) $(OPENROAD) flow/top_floorplan.tcl)
 	@cat $(TOP_DIR)/reports/floorplan.txt
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/scan.tcl $(TOP_COMMON)
-	$(call top_stage,scan,env $(TOP_ENV) openroad -no_init -exit flow/scan.tcl)
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan.hash
+	$(call top_stage,scan,env $(TOP_ENV) $(OPENROAD) flow/scan.tcl)
 	@cat $(TOP_DIR)/reports/scan.txt
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb flow/top_pdn.tcl $(TOP_COMMON)
-	$(call top_stage,pdn,env $(TOP_ENV) openroad -no_init -exit flow/top_pdn.tcl)
-$(TOP_DIR)/place_global.odb: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top_place_global.tcl $(TOP_COMMON)
-	$(call top_stage,place_global,env $(TOP_ENV) openroad -no_init -exit flow/top_place_global.tcl)
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/place_global.odb $(TOP_SDC) flow/top_place.tcl $(TOP_COMMON)
-	$(call top_stage,placed,env $(TOP_ENV) openroad -no_init -exit flow/top_place.tcl)
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/stamps/pdn.hash
+	$(call top_stage,pdn,env $(TOP_ENV) $(OPENROAD) flow/top_pdn.tcl)
+$(TOP_DIR)/place_global.odb: $(TOP_DIR)/stamps/place_global.hash
+	$(call top_stage,place_global,env $(TOP_ENV) $(OPENROAD) flow/top_place_global.tcl)
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/stamps/placed.hash
+	$(call top_stage,placed,env $(TOP_ENV) $(OPENROAD) flow/top_place.tcl)
+
+# CLOCK TREE, ROUTING AND FILL
+# The lane's scripts serve from global route on, with the top's settings.
+TOP_FINISH_COMMON = $(TOP_COMMON) flow/finish.tcl flow/top_settings_finish.tcl $(subst _SS_,_FF_,$(TOP_LANE_LIB))
+
+$(TOP_DIR)/stamps/stitched.hash: $(TOP_DIR)/placed.odb $(TOP_SDC) flow/top_stitch.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/cts.hash: $(TOP_DIR)/stitched.odb $(TOP_SDC) flow/top_cts.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/hold_shift.hash: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/hold_shift.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_global.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/final.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/final.tcl $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+
+$(TOP_DIR)/stitched.odb: $(TOP_DIR)/stamps/stitched.hash
+	$(call top_stage,stitched,env $(TOP_ENV) $(OPENROAD) flow/top_stitch.tcl)
+	@cat $(TOP_DIR)/reports/stitched.txt
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts.hash
+	$(call top_stage,cts,env $(TOP_ENV) $(OPENROAD) flow/top_cts.tcl)
+	@cat $(TOP_DIR)/reports/cts.txt
+$(TOP_DIR)/hold_shift.odb: $(TOP_DIR)/stamps/hold_shift.hash
+	$(call top_stage,hold_shift,env $(TOP_ENV) $(OPENROAD) flow/hold_shift.tcl)
+	@cat $(TOP_DIR)/reports/hold_shift.txt
+$(TOP_DIR)/grouted.odb: $(TOP_DIR)/stamps/grouted.hash
+	$(call top_stage,grouted,env $(TOP_ENV) $(OPENROAD) flow/route_global.tcl)
+	@cat $(TOP_DIR)/reports/grouted.txt
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/routed.hash
+	$(call top_stage,routed,env $(TOP_ENV) $(OPENROAD) flow/route.tcl)
+	@cat $(TOP_DIR)/reports/routed.txt
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.hash
+	$(call top_stage,final,env $(TOP_ENV) $(OPENROAD) flow/final.tcl)
+	@cat $(TOP_DIR)/reports/final.txt
+
+# GDS
+# The lane's own layout is read under its instances. The SRAMs are black boxes with no layout.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream.py build/spy_lane/final.gds
+	@echo "castres_spy: gds"
+	@/usr/bin/time -f "%e" -o $(TOP_DIR)/reports/gds.seconds env STREAM_DEF=$(TOP_DIR)/final.def \
+		STREAM_LEFS=$(TOP_DIR)/lefs.txt STREAM_TOP=castres_spy STREAM_GDS=$@ \
+		STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_BLACK_BOXES="fakeram_256x128 fakeram7_64x256" \
+		STREAM_CELL_GDS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		STREAM_BLOCK_GDS=build/spy_lane/final.gds \
+		klayout -zz -r flow/stream.py > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # PICTURE
 $(TOP_DIR)/reports/placed.png: $(TOP_DIR)/placed.odb flow/picture.py
@@ -74,6 +142,7 @@ $(TOP_DIR)/reports/placed.png: $(TOP_DIR)/placed.odb flow/picture.py
 
 # TARGETS
 .PHONY: top-lane-estimate top-synth top-floorplan top-scan top-pdn top-place-global top-place
+.PHONY: top-stitch top-cts top-route-global top-route top-final top-gds top-finish
 top-lane-estimate: $(TOP_ESTIMATE_DIR)/spy_lane.lef
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -81,3 +150,13 @@ top-scan: $(TOP_DIR)/scan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place-global: $(TOP_DIR)/place_global.odb
 top-place: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.png
+top-stitch: $(TOP_DIR)/stitched.odb
+top-cts: $(TOP_DIR)/hold_shift.odb
+top-route-global: $(TOP_DIR)/grouted.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
+top-gds: $(TOP_DIR)/final.gds
+top-finish: top-final top-gds
+
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.odb flow/picture.py
+	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py

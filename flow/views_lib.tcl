@@ -5,4 +5,4 @@ source flow/open_corner.tcl
 read_sdc $out/views/$level.model.sdc
 foreach command $functional_scan_exceptions { eval $command }
 read_spef $out/final.spef
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_${corner}_nldm.lib

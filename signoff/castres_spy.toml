@@ -29,7 +29,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "spy_lane"
 lef = "build/spy_lane/views/spy_lane.lef"
 gds = "build/spy_lane/final.gds"
-lib = { slow = "build/spy_lane/views/spy_lane_SS.lib", typical = "build/spy_lane/views/spy_lane_TT.lib", fast = "build/spy_lane/views/spy_lane_FF.lib" }
+lib = { slow = "build/spy_lane/views/spy_lane_SS_nldm.lib", typical = "build/spy_lane/views/spy_lane_TT_nldm.lib", fast = "build/spy_lane/views/spy_lane_FF_nldm.lib" }
 
 # PORT BUDGETS
 # Ports that the locked limits leave open: the AXI phase (timed like timing

@@ -1,0 +1,189 @@
+source flow/finish.tcl
+source flow/checks.tcl
+load_corners $repair_corners
+read_stage stitched
+read_functional
+set_layers
+set block [ord::get_db_block]
+
+# CLOCK GATES
+# The gates that drive a register tree are made larger, and each SRAM keeps its own small gate beside its pin.
+set gate_master [[ord::get_db] findMaster $clock_gate_tree_cell]
+set sram_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set drives_sram 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $sram_masters} { set drives_sram 1 }
+    }
+    if {$drives_sram} {
+        incr sram_gates
+    } else {
+        $inst setDoNotTouch 0
+        $inst swapMaster $gate_master
+        $inst setDoNotTouch 1
+    }
+}
+if {$sram_gates != 18} { error "$sram_gates clock gates drive an SRAM, not 18" }
+
+# LANE PINS OFF THE TREE
+# With the lanes on core_clk, the builder put them and every clock gate on one macro tree and delayed the top's
+# registers to 830 to 930 ps at SS, twice the lanes' own insertion (trial on the first lane views). The lanes get a
+# branch of their own after the register tree is built.
+set core_port [$block findBTerm core_clk]
+set core_net [$core_port getNet]
+set lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spy_lane"} continue
+    set pin [$inst findITerm core_clk]
+    $pin disconnect
+    lappend lane_pins $pin
+}
+if {[llength $lane_pins] != 8} { error "[llength $lane_pins] lane core_clk pins, not 8" }
+
+# REGISTER TREE
+# With axi_clk declared on the divider gate, the builder finds no path into its registers (CTS-0179) and balances
+# the gate as if nothing stood behind it. Without it, the gate is one more clock gate on core_clk. The constraints
+# are read whole again once the tree is built.
+delete_generated_clock [get_clocks axi_clk]
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr $clock_ndr \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# LANE BRANCH
+# The branch starts at the port with a chain of buffers, one more for each step that the lanes' registers stand
+# ahead of the top's, so that both meet at the mean. The lanes' insertion is the mean of their views' earliest and
+# latest rising clock path at SS.
+set lane_lib_text [read [open $lane_lib]]
+if {![regexp {pin\("core_clk"\)\s*\{.*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+        $lane_lib_text -> lane_early lane_late]} {
+    error "no core_clk clock tree path in $lane_lib"
+}
+set lane_insertion [expr {($lane_early + $lane_late) / 2.0}]
+
+# The branch is a binary tree of equal arms along the lane column: a buffer between each pair of lanes, one for
+# each group of four, and the root between lanes 3 and 4, where core_clk enters.
+set dbu [$block getDbUnitsPerMicron]
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc add_clock_buffer {name master x y load_iterms} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $load_iterms {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set keyed {}
+foreach pin $lane_pins { lappend keyed [list [lindex [pin_centre $pin] 1] $pin] }
+set lane_pins [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set branch_x [expr {[lindex [pin_centre [lindex $lane_pins 0]] 0] + round($lane_branch_offset_um * $dbu)}]
+set level_inputs {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set pins [lrange $lane_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set y [expr {([lindex [pin_centre [lindex $pins 0]] 1] + [lindex [pin_centre [lindex $pins 1]] 1]) / 2}]
+    set buffer [add_clock_buffer lane_clock_pair_$pair $lane_pair_buffer $branch_x $y $pins]
+    lappend level_inputs [list $y [$buffer findITerm A]]
+}
+set group_inputs {}
+for {set group 0} {$group < 2} {incr group} {
+    set arms [lrange $level_inputs [expr {2 * $group}] [expr {2 * $group + 1}]]
+    set y [expr {([lindex $arms 0 0] + [lindex $arms 1 0]) / 2}]
+    set buffer [add_clock_buffer lane_clock_group_$group $lane_group_buffer $branch_x $y \
+        [list [lindex $arms 0 1] [lindex $arms 1 1]]]
+    lappend group_inputs [list $y [$buffer findITerm A]]
+}
+set root_y [expr {([lindex $group_inputs 0 0] + [lindex $group_inputs 1 0]) / 2}]
+set lane_root [add_clock_buffer lane_clock_root $clock_root_buffer $branch_x $root_y \
+    [list [lindex $group_inputs 0 1] [lindex $group_inputs 1 1]]]
+[$lane_root findITerm A] connect $core_net
+set root_x $branch_x
+global_connect
+set delay_master [[ord::get_db] findMaster $lane_delay_buffer]
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+set ::clock_tree_built 1
+read_functional
+estimate_parasitics -placement
+set register_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "is_clock"]
+set lane_clock_pins [lmap pin $lane_pins {get_pins [[$pin getInst] getName]/core_clk}]
+set register_arrival [mean_arrival $register_pins]
+
+# AXI DIVIDER
+# Delay buffers that the builder put in front of the divider gate are taken out again, nearest first, while the
+# axi_clk registers' mean arrival is more than one buffer later than the core_clk registers'.
+set divider_clock [[$block findInst $divider_gate_instance] findITerm CLK]
+set axi_pins [get_pins -of_objects [all_registers -edge_triggered -clock axi_clk] -filter "is_clock"]
+set removed_delays 0
+while {[mean_arrival $axi_pins] > $register_arrival + $lane_delay_step_ps} {
+    set net [$divider_clock getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    set feed [[$driver findITerm A] getNet]
+    $divider_clock disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $divider_clock connect $feed
+    incr removed_delays
+    estimate_parasitics -placement
+}
+set axi_arrival [mean_arrival $axi_pins]
+
+set delay_buffers 0
+set feed $core_net
+while {1} {
+    set lane_arrival [expr {[mean_arrival $lane_clock_pins] + $lane_insertion}]
+    if {$lane_arrival >= $register_arrival - $lane_delay_step_ps / 2.0} break
+    if {$delay_buffers >= $lane_delay_limit} { error "lane branch still [expr {$register_arrival - $lane_arrival}] ps early" }
+    set buffer [odb::dbInst_create $block $delay_master lane_clock_delay_$delay_buffers]
+    set net [odb::dbNet_create $block lane_clock_delay_$delay_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$lane_root findITerm A] disconnect
+    [$lane_root findITerm A] connect $net
+    $buffer setLocation [expr {$root_x - ($delay_buffers + 1) * round(1.0 * $dbu)}] $root_y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+    incr delay_buffers
+    estimate_parasitics -placement
+}
+global_connect
+
+report_finish cts_tree [list \
+    [format "register_arrival   %.1f ps (mean, core_clk at SS)" $register_arrival] \
+    [format "lane_arrival       %.1f ps (mean pin arrival and %.1f ps of insertion)" $lane_arrival $lane_insertion] \
+    "lane_delay_buffers $delay_buffers" \
+    [format "axi_arrival        %.1f ps (mean, after %d delay buffers were removed)" $axi_arrival $removed_delays]]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+# DETAILED PLACEMENT
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_finish cts
+write_stage cts
