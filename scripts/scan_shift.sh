@@ -8,6 +8,8 @@ chain_file=${SCAN_CHAIN_FILE:-build/$level/reports/scan_chains.txt}
 work=${SCAN_DIR:-build/scan_shift/$level}
 clocks=${SCAN_CLOCKS:-core_clk lnk_clk}
 extra_netlists=${SCAN_NETLISTS:-}
+partitions=${SCAN_PARTITIONS:-}
+macro_libs=${SCAN_MACRO_LIBS:-}
 iverilog=${IVERILOG:-/usr/local/bin/iverilog}
 vvp=${VVP:-$(dirname "$iverilog")/vvp}
 liberty_dir=${FLOW_HOME:-}/platforms/asap7/lib/NLDM
@@ -40,12 +42,19 @@ done
 for netlist in $extra_netlists; do
   [ -f "$netlist" ] || fail "missing netlist $netlist"
 done
+for partition in $partitions; do
+  [ -f "${partition#*=}" ] || fail "missing chain file ${partition#*=} of ${partition%%=*}"
+done
+for library in $macro_libs; do
+  [ -f "$library" ] || fail "missing macro Liberty $library"
+done
 mkdir -p "$work"
 started=$SECONDS
 
 # CHAIN LENGTHS
 # Positions must run from 0 without a gap, and the inversion column must follow them.
-lengths=$(awk '
+chain_lengths() {
+  awk '
   /^#/ || NF == 0 { next }
   NF != 5 { print "line " NR " has " NF " fields"; bad = 1; exit }
   $2 != count[$1] + 0 { print "chain " $1 " position " $2 " out of order at line " NR; bad = 1; exit }
@@ -58,9 +67,10 @@ lengths=$(awk '
       if (!count[chain]) { print "chain " chain " is empty"; exit 1 }
       print chain, count[chain]
     }
-  }' "$chain_file") || fail "chain file $chain_file: $lengths"
+  }' "$1"
+}
+lengths=$(chain_lengths "$chain_file") || fail "chain file $chain_file: $lengths"
 chain_count=$(wc -l <<<"$lengths")
-plusargs=$(awk '{ printf "+length%d=%d ", $1, $2 }' <<<"$lengths")
 
 # NETLIST
 netlist=$work/netlist.v
@@ -71,6 +81,23 @@ top=$(awk '$1 == "module" { sub(/\(.*/, "", $2); print $2; exit }' "$netlist")
 scan_width=$(sed -nE 's/^ *input \[([0-9]+):0\] scan_in;/\1/p' "$netlist" | head -1)
 [ -n "$scan_width" ] && [ $((scan_width + 1)) -eq "$chain_count" ] \
   || fail "$top has scan_in[${scan_width:-?}:0], the chain file $chain_count chains"
+
+# PARTITIONS
+# Chain k of the level runs through chain k of every instance of a hardened partition, so each instance adds that
+# chain's length from the partition's own chain file. The chain file lists the level's own flops only.
+for partition in $partitions; do
+  module=${partition%%=*}
+  file=${partition#*=}
+  instances=$(grep -cE "^ *$module +[^ ]+ +\(" "$netlist")
+  [ "$instances" -gt 0 ] || fail "$top has no instance of $module"
+  partition_lengths=$(chain_lengths "$file") || fail "chain file $file: $partition_lengths"
+  [ "$(wc -l <<<"$partition_lengths")" -eq "$chain_count" ] \
+    || fail "$file has $(wc -l <<<"$partition_lengths") chains, $top $chain_count"
+  echo "$instances x $module, chains from $file: $(awk '{ printf "%d ", $2 }' <<<"$partition_lengths")"
+  lengths=$(awk -v count="$instances" 'NR == FNR { added[$1] = $2; next } { print $1, $2 + count * added[$1] }' \
+    <(echo "$partition_lengths") <(echo "$lengths"))
+done
+plusargs=$(awk '{ printf "+length%d=%d ", $1, $2 }' <<<"$lengths")
 
 # Every scalar input that matches one of the scan clock patterns is driven by the one scan clock.
 clock_ports=""
@@ -101,6 +128,16 @@ for vt in LVT RVT SLVT; do
 done
 step cells yosys -q -p "$read_commands write_verilog -noattr $cells"
 
+# Macros are empty modules from their Liberty, so their outputs float, which the scan enable masks.
+macros=$work/macros.v
+read_commands=""
+for library in $macro_libs; do
+  read_commands="$read_commands read_liberty -lib $library;"
+done
+rm -f "$macros"
+touch "$macros"
+[ -z "$read_commands" ] || step macros yosys -q -p "$read_commands write_verilog -noattr -blackboxes $macros"
+
 sequential=$work/sequential.v
 (
   echo '`timescale 1ns/1ps'
@@ -124,7 +161,7 @@ sequential=$work/sequential.v
 # COMPILE
 step compile "$iverilog" -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
   -DSCAN_TOP="$top" -DSCAN_CHAINS="$chain_count" -DSCAN_CLOCK_PORTS="$clock_ports" \
-  tests/scan_shift_tb.sv "$cells" "$sequential" "$netlist" $extra_netlists
+  tests/scan_shift_tb.sv "$cells" "$sequential" "$macros" "$netlist" $extra_netlists
 
 # SIMULATE
 begin=$SECONDS

@@ -1,0 +1,44 @@
+# SCAN CHAINS
+set scan_chain_count 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock core_clk ;# every top flop, axi_clk included, roots here
+set scan_partitions {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} ;# in chain order
+set scan_band 2.16 ;# height of the serpentine's bands, eight rows
+set lockup_cell DLLx1_ASAP7_75t_L
+set synchronizer_first_stage {*.stage1*}
+set functional_scan_exceptions {}
+
+# CLOCK TREE
+# The trunk's nets take the tree's non-default rule, which doubles their spacing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_gate_tree_cell ICGx3_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_ndr root_only
+set lane_branch_offset_um 3.0 ;# east of the lanes' clock pins, in the spine
+set lane_pair_buffer BUFx8_ASAP7_75t_L
+set lane_group_buffer BUFx12_ASAP7_75t_L
+set lane_delay_buffer BUFx4_ASAP7_75t_L
+set lane_delay_step_ps 15
+set lane_delay_limit 30
+set divider_gate_instance u_axi_clock.u_gate.u_icg
+
+# TIMING REPAIR
+set repair_corners {ss ff}
+set setup_margin_ps 30
+set hold_margin_ps 12
+set hold_buffer_percent 40
+set slew_margin_pct 15
+set cap_margin_pct 10
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+set setup_route_limit_ps -20
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# CORNERS
+# Every scene takes the macros' views as well: the lane's view of that corner and the SRAMs' typical one.
+dict set corner_libs ss [concat [dict get $corner_libs ss] $macro_libs]
