@@ -47,8 +47,9 @@ foreach {kind limits} [list insertion $::env(INSERTION_LIMITS) skew $::env(SKEW_
 }
 
 # CLOCK PIN SLEW
-# Every pin that a clock reaches (buffers, gates, muxes and register clock pins) is held to its clock's limit. The limit is read back from the constraints as the tool holds them, so any form of set_max_transition
-# -clock_path counts.
+# Every pin that a clock reaches (buffers, gates, muxes and register clock pins) is held to its clock's limit. The
+# limit is read back from the constraints as the tool holds them, so any form of set_max_transition -clock_path
+# counts.
 file mkdir $::env(WORK_DIR)
 set written $::env(WORK_DIR)/constraints_${corner}_$mode.sdc
 write_sdc $written
@@ -66,7 +67,8 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 if {![dict size $slew_limits]} {
-    puts [format "%-26s %-9s no set_max_transition -clock_path in %s" clock_pin_slew $where $::env(SDC)]
+    puts [format "%-26s %-9s no set_max_transition -clock_path in %s, not judged here (sign-off's clocks check judges clock-pin slew at TT)" \
+        clock_pin_slew $where $::env(SDC)]
 } else {
     set worst {}
     foreach pin [get_pins -hierarchical *] {

@@ -93,7 +93,7 @@ if {"placement" ni $::env(PARASITICS)} {
         } else {
             # Dummy loads of the clock tree drive nothing, so they carry no parasitics.
             set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-            if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+            if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2} continue
         }
         lappend unannotated $name
     }
