@@ -165,10 +165,26 @@ Clocking
 --------
 
 ``core_clk`` enters on the west edge between lanes 3 and 4, so the top tree
-is centred on the spine. Its trunk runs on M7 with a non-default rule of
-double width and spacing. The ``axi_clk`` divider gate stands at the root of
-the core tree, beside its ``axi_phase`` register. Each lane has root gates on
-``core_clk`` and ``lnk_clk`` with their enables registered beside them.
+is centred on the spine. The root nets of the tree take the tree builder's
+non-default rule (double spacing). The ``axi_clk`` divider gate hangs on the
+core tree like any other clock gate. Each lane has root gates on ``core_clk``
+and ``lnk_clk`` with their enables registered beside them.
+
+The top tree is built in two parts:
+
+* The register tree. The lanes' ``core_clk`` pins are taken off the net and
+  the tree builder balances the top's registers, clock gates and SRAM gates.
+  ``axi_clk`` is not declared while it builds, because the builder finds no
+  path into the registers of a generated clock and then balances the divider
+  gate as if nothing stood behind it.
+* The lane branch. A binary tree of equal arms runs along the spine east of
+  the lanes: a buffer between each pair of lanes, one for each group of four,
+  and the root between lanes 3 and 4. Delay buffers go in front of its root
+  until the lanes' pins plus their own insertion (the mean of the lane view's
+  earliest and latest clock path at SS) reach the registers' mean arrival.
+
+Left to itself, the tree builder put the lanes and every clock gate on one
+macro tree and delayed the top's registers to 830 to 930 ps at SS.
 
 .. list-table::
    :header-rows: 1

@@ -26,9 +26,9 @@ set repair_corners {ss ff}
 # The alignment lookup lost 27 ps from global route to extraction in the first full pass, so repair before routing
 # aims that far above zero.
 set setup_margin_ps 30
-# Slew on 15 nets reached 0.369 ns against 0.32 ns after extraction in the first full pass: the electrical repair
-# keeps a margin below the limits.
-set slew_margin_pct 15
+# Slew reached 0.369 ns against 0.32 ns after extraction in the first full pass, and 0.387 ns on six pins with a
+# 15% margin in the second: the electrical repair keeps 30% below the slew limit.
+set slew_margin_pct 30
 set cap_margin_pct 10
 set hold_margin_ps 12
 set hold_buffer_percent 40 ;# of the cells; scan links need many, see the flow notes
@@ -36,9 +36,6 @@ set hold_buffer_percent 40 ;# of the cells; scan links need many, see the flow n
 # GLOBAL ROUTE
 set route_adjustment 0.25
 set setup_route_limit_ps -20 ;# worst setup slack at which detailed routing may start
-
-# POST-ROUTE REPAIR
-set eco_setup_margin_ps 10
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -37,8 +37,10 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$sources
 hierarchy -check -top $top
 
 # GENERIC
-# Adders are left to ABC, because the kit's full-adder map was slower at this period.
-synth -flatten -top $top -noabc
+# Adders are left to ABC, because the kit's full-adder map was slower at this period. State registers keep their
+# RTL encoding: a recoded state machine (the sequencer's replay setup count) left 36 registers whose next state
+# differed from the RTL's in the sign-off's comparison.
+synth -flatten -top $top -noabc -nofsm
 opt_clean -purge
 
 # CLOCK GATES

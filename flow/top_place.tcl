@@ -4,20 +4,20 @@ read_constraints func
 set_layers
 estimate_parasitics -placement
 
-# CLOCK GATES
-# Timing repair must not clone a clock gate: a copy of the AXI divider gate carries no axi_clk, so the registers
-# that it takes over are timed on core_clk (seen in the first top clock tree). The mark stays in the database for
-# every later repair.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-}
-
 # REPAIR
 # The test controls are constant in the functional constraints, and the resizer skips constant nets. They are
 # released for the electrical repair, so that scan enable gets its buffer tree, and held again for timing.
 foreach port $test_controls { unset_case_analysis [get_ports $port] }
 repair_design
 foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+
+# CLOCK GATES
+# Timing repair must not clone a clock gate: a copy of the AXI divider gate carries no axi_clk, so the registers
+# that it takes over are timed on core_clk (seen in the first top clock tree). The mark stays in the database for
+# every later repair, and comes after the electrical repair, which buffers the gates' test pins.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
