@@ -150,3 +150,10 @@ come from the second reading, and row 20 from the model check of the alignment b
        references have arrived, and loss of lock empties the buffer.
      - ``make model`` (both models at depth 2 and 3), bench run
        ``alignment``
+   * - 21
+     - Found by reading the sequencer: a spy frame left unfinished when the
+       link stopped mid-frame kept its frame flag, so rows of it arriving
+       after a later replay were written into the input spy.
+     - low
+     - The arming cycle ends any unfinished frame.
+     - Bench check written for it (``runs/bench.rst``)

@@ -90,6 +90,18 @@ views, so they are estimates.
      - 0
      - 0
      - 5,401
+   * - ``lane_pass2``
+     - lane
+     - GDS, views and sign-off
+     - +23.6
+     - 0
+     - +9.0 (func), +1.3 (shift)
+     - 0
+     - 0
+     - 5,432
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
-``lane_route.rst``, ``lane_signoff.rst``, ``bench.rst`` and ``model_check.rst``.
+``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
+``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
+holds the figures of the latest sign-off run of each level, as ``signoff run
+--record`` writes them.

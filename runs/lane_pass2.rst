@@ -108,3 +108,35 @@ of the first iteration, so the routed database goes to fill as before. The
 repair margins made it unnecessary on this pass.
 
 The picture of the routed lane is ``images/spy_lane_final.png``.
+
+Sign-off run
+------------
+
+``signoff run signoff/spy_lane.toml -j 6 --record --out build/signoff/spy_lane``
+on this pass gave SIGNOFF FAIL with 23 checks passing, among them slack,
+clocks, drc, lvs, equiv, gatesim, power (9.31 mW), ir, coverage and mutants.
+Its figures are the first rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - met at every corner and mode (setup +23.6 ps, hold +0.8 ps); failed
+       only because the pending row for it was still there
+   * - clocks
+     - met, including clock-pin slew at TT; failed only on its stale pending
+       row
+   * - electrical
+     - open: six pins over the 0.32 ns slew limit at SS, worst 0.387 ns on
+       ``ospy_wdata[192]$_DFF_P_/SI``
+   * - rtl
+     - 36 registers' next states differ from the RTL (``ispy_addr``,
+       ``ispy_ce``, ``replay_done`` and the sequencer's replay state), because
+       synthesis recoded ``u_sequencer.setup`` as a state machine
+   * - record
+     - failed only on its stale pending row; 14 figures were written
+
+Synthesis now runs with ``-nofsm`` and the electrical repair keeps 30% below
+the slew limit, for the third pass.
