@@ -338,7 +338,11 @@ module castres_spy_tb;
     end
     m.bc = (m.bc + 1) % m.orbit;
     m.stall_row = -1;
-    if (m.stall_frames > 0) begin
+    if (m.live_count == m.stall_index) begin
+      m.stall_done = 0;
+      m.stall_row = 7;
+      m.stall_len = m.stall_index_len;
+    end else if (m.stall_frames > 0) begin
       m.stall_frames--;
       m.stall_done = 0;
       m.stall_row = 1 + $urandom % 7;
@@ -438,6 +442,9 @@ module castres_spy_tb;
     sent_row = -1;
     if (m.stall_left > 0) begin
       m.stall_left--;
+    end else if (m.row_out == m.halt_row) begin
+      // held inside a frame
+      valid = 0;
     end else if (m.row_out == 0 && m.raw.size() > 0) begin
       logic [256:0] item;
       item = m.raw.pop_front();
@@ -1135,7 +1142,8 @@ module castres_spy_tb;
       busy = 0;
       /*verilator unroll_disable*/
       for (int i = 0; i < LANES; i++)
-        busy |= lanes[i].row_out != 0 || lanes[i].lives.size() != 0 || lanes[i].refs.size() != 0;
+        busy |= (lanes[i].row_out != 0 && lanes[i].row_out != lanes[i].halt_row) || lanes[i].lives.size() != 0 ||
+                lanes[i].refs.size() != 0;
       if (!busy)
         break;
       cycles(1);
@@ -1169,7 +1177,7 @@ module castres_spy_tb;
     end
   endtask
 
-  task automatic check_records(bit storm = 0);
+  task automatic check_records(bit storm = 0, bit any_order = 0);
     logic [31:0] data;
     logic [127:0] records[$];
     int count;
@@ -1213,8 +1221,10 @@ module castres_spy_tb;
     for (int i = 0; i < LANES; i++) begin
       int position;
       int found;
+      logic [127:0] unmatched[$];
       position = 0;
       found = 0;
+      unmatched = lanes[i].expected;
       foreach (records[n]) begin
         if (records[n][127:84] != 0)
           fail($sformatf("record %0d has upper bits set: %s", n, record_text(records[n])));
@@ -1227,6 +1237,16 @@ module castres_spy_tb;
           if (position == lanes[i].expected.size())
             fail($sformatf("record %0d out of order or unexpected: %s", n, record_text(records[n])));
           position++;
+        end else if (any_order) begin
+          int hit;
+          hit = -1;
+          foreach (unmatched[k])
+            if (hit < 0 && unmatched[k] == records[n])
+              hit = k;
+          if (hit < 0)
+            fail($sformatf("record %0d is unexpected: %s", n, record_text(records[n])));
+          unmatched.delete(hit);
+          position++;
         end else begin
           if (position == lanes[i].expected.size() || lanes[i].expected[position] != records[n])
             fail($sformatf("record %0d is %s, expected %s", n, record_text(records[n]),
@@ -1238,7 +1258,7 @@ module castres_spy_tb;
       if (!storm) begin
         if (position != lanes[i].expected.size())
           fail($sformatf("lane %0d: %0d records banked, missing %s", i, found,
-                         record_text(lanes[i].expected[position])));
+                         record_text(any_order ? unmatched[0] : lanes[i].expected[position])));
         if (lane_drops[i] != 0)
           fail($sformatf("lane %0d reports %0d record drops", i, lane_drops[i]));
       end else if (bank_drops == 0 && found + lane_drops[i] != lanes[i].expected.size()) begin
@@ -1576,6 +1596,222 @@ module castres_spy_tb;
     end
   endtask
 
+  // SAME-CYCLE AGE-OUT AND WORD MISMATCH
+  // A dropped live crossing leaves its reference to age out when the second reference after it arrives, and the
+  // next live crossing, changed in one word, is driven near that arrival. Both crossings give records, so both
+  // give a mismatch pulse, and when they meet in one cycle the second pulse must come a cycle later. An IRQ clear
+  // is placed in the cycle after the word mismatch sets the pending bit, so with no earlier pulse the bit must stay
+  // set.
+  localparam int MEET_SHIFT = 16;           // live shift that drives the changed crossing a few cycles late
+  localparam int MEET_STALL = 2;            // stalled link words (7 core cycles) for the other cycle parity
+  localparam int MEET_TRIALS = 8;
+  int clear_latency [2];                    // negedges from an IRQ clear call to tc_irq low, by the call's parity
+
+  typedef struct {
+    int lane;
+    logic [11:0] tag;                       // of the changed live crossing
+    bit on_time;                            // no pulse before the word mismatch
+  } meet_t;
+  meet_t meets[$];
+
+  task automatic measure_clear(int parity);
+    int start;
+    if (tc_irq !== 1'b1)
+      fail("no pending interrupt to measure the IRQ clear");
+    while (core_cycle[0] != 1'(parity))
+      cycles(1);
+    start = core_cycle;
+    fork
+      reg_write(REG_IRQ, 32'd1);
+      begin
+        int guard;
+        guard = 0;
+        while (tc_irq === 1'b1) begin
+          cycles(1);
+          guard++;
+          if (guard > 100)
+            fail("tc_irq never fell after an IRQ clear");
+        end
+        clear_latency[parity] = core_cycle - start;
+      end
+    join
+    irq_pending_model = 0;
+  endtask
+
+  // One trial. With known set, arrival is the cycle of the reference that ages the other out, counted from the
+  // planned drive of the changed crossing, and the crossing is driven want cycles before arrival - 1 (want 0
+  // meets it in one cycle). The trial updates arrival when the age-out pulse shows it.
+  task automatic meet_trial(int lane, int want, inout bit known, inout int arrival);
+    lane_model m;
+    meet_t item;
+    int target;
+    int place;
+    int guard;
+    int first;
+    int planned;
+    int stall;
+    int call;
+    int rise;
+    int fall;
+    bit last;
+    m = lanes[lane];
+    clear_irq();
+    cycles(4);
+    if (tc_irq !== 1'b0)
+      fail("tc_irq high before a same-cycle trial");
+    target = m.live_count + 2;
+    plan(lane, 1, 1, PLAN_DROP);
+    plan(lane, 2, 2, PLAN_XOR, word_mask(lane, 32'h0000_0100));
+    plan(lane, 2, 2, PLAN_SHIFT, '0, MEET_SHIFT);
+    plan(lane, 3, 3, PLAN_SHIFT, '0, 6);
+
+    // Drive cycle of the changed crossing. The clear reaches only one cycle parity, so where the drive would fall
+    // on the other one, the next frame is stalled by 7 cycles and the drive moved with it.
+    place = -1;
+    guard = 0;
+    while (place < 0) begin
+      cycles(1);
+      foreach (m.lives[k])
+        if (m.lives[k].index == target)
+          place = k;
+      guard++;
+      if (guard > 8 * CROSSING)
+        fail("changed live crossing never scheduled");
+    end
+    planned = core_cycle + int'($ceil((m.lives[place].due - $realtime) / period_ns));
+    first = known ? planned + arrival - 1 - want : planned;
+    stall = 0;
+    if ((first + 9 + clear_latency[0]) % 2 != 0) begin
+      stall = 7;
+      first += stall;
+      m.stall_index = target + 1;
+      m.stall_index_len = MEET_STALL;
+    end
+    call = first + 9 - clear_latency[0];
+    if (call <= int'(core_cycle))
+      fail("IRQ clear cannot be placed after a same-cycle trial is scheduled");
+    item.lane = lane;
+    item.tag = m.lives[place].tag;
+    begin
+      crossing_t moved;
+      int ahead;
+      ahead = first - int'(core_cycle);
+      moved = m.lives[place];
+      moved.due = $realtime + ahead * period_ns - period_ns / 4;
+      m.lives[place] = moved;
+    end
+
+    rise = -1;
+    fall = -1;
+    while (int'(core_cycle) < first + 40) begin
+      if (int'(core_cycle) == call)
+        fork
+          reg_write(REG_IRQ, 32'd1);
+        join_none
+      cycles(1);
+      if (tc_irq === 1'b1 && rise < 0)
+        rise = core_cycle - first;
+      if (tc_irq !== 1'b1 && rise >= 0 && fall < 0)
+        fall = core_cycle - first;
+    end
+    last = tc_irq === 1'b1;
+    if (debug)
+      $display("meet lane %0d want %0d known %0d arrival %0d stall %0d: rise %0d fall %0d last %0d", lane, want,
+               known, arrival, stall, rise, fall, last);
+    if (rise < 0 || rise > 8)
+      fail($sformatf("lane %0d: tc_irq rose %0d cycles after the changed live crossing", lane, rise));
+    if (fall >= 0 && fall != 9)
+      fail($sformatf("lane %0d: IRQ clear seen %0d cycles after the changed live crossing, placed for 9", lane,
+                     fall));
+    if (rise == 8 && !last)
+      fail($sformatf("lane %0d: an IRQ clear after a word mismatch, with no age-out before it, left no interrupt",
+                     lane));
+    if (rise < 8 && last)
+      fail($sformatf("lane %0d: interrupt pending after a clear that followed both mismatches", lane));
+    item.on_time = rise == 8;
+    meets.push_back(item);
+    irq_pending_model = last;
+
+    // An early rise gives the age-out exactly, a fall after an on-time rise only a bound.
+    if (rise < 8) begin
+      arrival = first + 1 + rise - 8 - stall - planned;
+      known = 1;
+    end else if (fall >= 0) begin
+      arrival = first + 3 - stall - planned;
+      known = 1;
+    end
+  endtask
+
+  // Each lane aims its changed crossing at the age-out, learning the arrival from how early the age-out pulse came.
+  task automatic meet_sweep();
+    meets.delete();
+    single_mismatch(0, 1, 0);
+    crossings(3);
+    measure_clear(0);
+    single_mismatch(0, 1, 0);
+    crossings(3);
+    measure_clear(1);
+    if ((clear_latency[0] + 1 - clear_latency[1]) % 2 != 0)
+      fail("IRQ clears called in either cycle parity reach different parities");
+    // Trials alternate between one cycle early, which measures the arrival again, and a meeting in one cycle.
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++) begin
+      bit known;
+      int arrival;
+      known = 0;
+      arrival = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < MEET_TRIALS; k++)
+        meet_trial(i, (k % 2 == 1) ? 0 : -1, known, arrival);
+    end
+  endtask
+
+  // The aged-out reference goes to the record FIFO ahead of the word records of its cycle, so a trial with no early
+  // pulse whose aged-out record is banked first met in one cycle. Every lane must have had one.
+  task automatic meet_coverage();
+    logic [31:0] data;
+    logic [31:0] fields[$];
+    bit met [LANES];
+    reg_read(REG_RECORD_COUNT, data);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < int'(data[9:0]); n++) begin
+      logic [31:0] field;
+      reg_read(bank_address(n, 2), field);
+      fields.push_back(field);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      met[i] = 0;
+    foreach (meets[t]) begin
+      int aged;
+      int word;
+      logic [11:0] aged_tag;
+      aged = -1;
+      word = -1;
+      aged_tag = (meets[t].tag == 0) ? 12'(ORBIT - 1) : meets[t].tag - 12'd1;
+      foreach (fields[n]) begin
+        if (fields[n][19:17] != meets[t].lane)
+          continue;
+        if (fields[n][16:15] == KIND_REFERENCE && fields[n][11:0] == aged_tag && aged < 0)
+          aged = n;
+        if (fields[n][16:15] == KIND_WORD && fields[n][11:0] == meets[t].tag && word < 0)
+          word = n;
+      end
+      if (aged < 0 || word < 0)
+        fail($sformatf("lane %0d: records of the same-cycle trial at tag %0d not banked", meets[t].lane,
+                       meets[t].tag));
+      if (debug)
+        $display("meet lane %0d tag %0d on time %0d aged record %0d word record %0d", meets[t].lane, meets[t].tag,
+                 meets[t].on_time, aged, word);
+      if (meets[t].on_time && aged < word)
+        met[meets[t].lane] = 1;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      if (!met[i])
+        fail($sformatf("lane %0d: no live crossing met the age-out in one cycle", i));
+  endtask
+
   task automatic test_alignment();
     bring_up(10'd4, 1);
     junk_inputs = 1;
@@ -1633,6 +1869,15 @@ module castres_spy_tb;
     quiesce();
     disarm();
     check_records();
+
+    // a word mismatch and an aged-out reference in one cycle
+    resume();
+    arm_and_sync();
+    meet_sweep();
+    quiesce();
+    disarm();
+    check_records(0, 1);
+    meet_coverage();
   endtask
 
   task automatic push_raw_frame(int lane, logic [2047:0] frame);
@@ -2051,25 +2296,34 @@ module castres_spy_tb;
     return merged;
   endfunction
 
-  // Fill one word, then write two of its dwords with complementary strobes and new values in every byte.
-  task automatic strobe_word(logic [15:0] base, int dwords, int first, logic [3:0] strobe, string what);
-    int second;
-    second = (first + dwords / 2) % dwords;
+  // Fill one word, then write every dword twice, with the strobe turned by the dword and then with its complement,
+  // and read the word after each pass. Every byte is thus kept once and written once with a new value.
+  task automatic strobe_word(logic [15:0] base, int dwords, logic [3:0] strobe, string what);
     /*verilator unroll_disable*/
     for (int d = 0; d < dwords; d++) begin
       reg_write(base + 16'(4 * d), probe_fill(base + 16'(4 * d)));
       probe_model[base + 16'(4 * d)] = probe_fill(base + 16'(4 * d));
     end
-    reg_write(base + 16'(4 * first), ~probe_fill(base + 16'(4 * first)), strobe);
-    reg_write(base + 16'(4 * second), ~probe_fill(base + 16'(4 * second)), ~strobe);
-    probe_model[base + 16'(4 * first)] = strobe_merge(probe_fill(base + 16'(4 * first)),
-                                                      ~probe_fill(base + 16'(4 * first)), strobe);
-    probe_model[base + 16'(4 * second)] = strobe_merge(probe_fill(base + 16'(4 * second)),
-                                                       ~probe_fill(base + 16'(4 * second)), ~strobe);
     /*verilator unroll_disable*/
-    for (int d = 0; d < dwords; d++)
-      expect_reg(base + 16'(4 * d), 32'hFFFF_FFFF, probe_model[base + 16'(4 * d)],
-                 $sformatf("%s strobe %b", what, strobe));
+    for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < dwords; d++) begin
+        logic [15:0] address;
+        logic [3:0] turned;
+        logic [31:0] data;
+        address = base + 16'(4 * d);
+        turned = 4'({strobe, strobe} >> (d % 4));
+        if (pass == 1)
+          turned = ~turned;
+        data = (pass == 0) ? ~probe_fill(address) : probe_fill(address) ^ 32'h3C96_C369;
+        reg_write(address, data, turned);
+        probe_model[address] = strobe_merge(probe_model[address], data, turned);
+      end
+      /*verilator unroll_disable*/
+      for (int d = 0; d < dwords; d++)
+        expect_reg(base + 16'(4 * d), 32'hFFFF_FFFF, probe_model[base + 16'(4 * d)],
+                   $sformatf("%s strobe %b pass %0d", what, strobe, pass));
+    end
   endtask
 
   task automatic check_probes(bit spies, bit banks, string what);
@@ -2219,11 +2473,11 @@ module castres_spy_tb;
     // partial strobes on every macro
     /*verilator unroll_disable*/
     for (int l = 0; l < LANES; l++) begin
-      strobe_word(input_probe(l, 0), 4, l % 4, PROBE_STROBE[l], $sformatf("input spy %0d", l));
-      strobe_word(output_probe(l, 0), 8, l, PROBE_STROBE[l], $sformatf("output spy %0d", l));
+      strobe_word(input_probe(l, 0), 4, PROBE_STROBE[l], $sformatf("input spy %0d", l));
+      strobe_word(output_probe(l, 0), 8, PROBE_STROBE[l], $sformatf("output spy %0d", l));
     end
-    strobe_word(bank_probe(0, 0), 4, 0, PROBE_STROBE[1], "bank 0");
-    strobe_word(bank_probe(1, 0), 4, 1, PROBE_STROBE[7], "bank 1");
+    strobe_word(bank_probe(0, 0), 4, PROBE_STROBE[1], "bank 0");
+    strobe_word(bank_probe(1, 0), 4, PROBE_STROBE[7], "bank 1");
 
     // unmapped writes alias nothing
     expect_refused(0, 0, 0, "disarmed");
@@ -2372,8 +2626,9 @@ module castres_spy_tb;
       frames.push_back(lanes[lane].frames[newest - k]);
   endtask
 
-  // Replay of every lane; with links_running, link frames arrive and are discarded during its first half.
-  task automatic run_replay(bit wrapped_expected, bit links_running);
+  // Replay of every lane; with links_running, link frames arrive and are discarded during its first half. With
+  // held, every link is held inside a frame from the capture before, and its rows come after the replay.
+  task automatic run_replay(bit wrapped_expected, bit links_running, bit held = 0);
     int slot [LANES];
     logic [11:0] tag [LANES];
     bit wrapped [LANES];
@@ -2383,6 +2638,8 @@ module castres_spy_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < LANES; i++) begin
       collect_spy(i, slot[i], tag[i], wrapped[i], frames[i]);
+      if (debug)
+        $display("replay lane %0d newest slot %0d tag %0d wrapped %0d", i, slot[i], tag[i], wrapped[i]);
       if (wrapped[i] != wrapped_expected)
         fail($sformatf("lane %0d input spy wrapped bit %0d", i, wrapped[i]));
       if (!wrapped[i] && slot[i] + 1 < shortest)
@@ -2423,8 +2680,14 @@ module castres_spy_tb;
       expect_lane_status(i, 4'h8, 4'h8, "replay done");
       lanes[i].live_mute = 0;
     end
+    if (held) begin
+      release_held_links();
+      check_held_status("rows of a held frame after the replay");
+    end
     disarm();
     check_records();
+    if (held)
+      check_held_frames("rows of a held frame after the replay");
     set_ctrl(1, 0);
   endtask
 
@@ -2465,6 +2728,121 @@ module castres_spy_tb;
     for (int i = 0; i < LANES; i++)
       expect_lane_status(i, 4'h8, 4'h0, "replay done after disarming a frozen replay");
     set_ctrl(1, 0);
+  endtask
+
+  // FRAMES HELD ACROSS AN ARMING
+  // Each lane's link stops inside a captured frame, at row 1 + lane % 7, until after the next arming has replayed.
+  int held_row [LANES];
+  logic [31:0] held_status [LANES];
+  logic [31:0] held_words [LANES][$];
+
+  function automatic int held_slot(int lane);
+    return (int'(held_status[lane][3:0]) + 1) % 16;
+  endfunction
+
+  task automatic hold_links();
+    int guard;
+    bit held;
+    guard = 0;
+    do begin
+      held = 1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < LANES; i++) begin
+        if (lanes[i].halt_row < 0 && lanes[i].row_out == 1)
+          lanes[i].halt_row = 1 + i % 7;
+        held &= lanes[i].halt_row > 0 && lanes[i].row_out == lanes[i].halt_row;
+      end
+      cycles(1);
+      guard++;
+      if (guard > 200)
+        fail("links never held inside a frame");
+    end while (!held);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      held_row[i] = lanes[i].halt_row;
+  endtask
+
+  // Once disarmed, the rows before the hold are the held frame's, and the rest of the slot is kept for later.
+  task automatic note_held_frames();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++) begin
+      logic [31:0] data;
+      reg_read(lane_input_spy(i), held_status[i]);
+      if (held_status[i][4])
+        fail($sformatf("lane %0d input spy wrapped before the held frame", i));
+      held_words[i].delete();
+      /*verilator unroll_disable*/
+      for (int r = 0; r < ROWS; r++) begin
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++) begin
+          /*verilator unroll_disable*/
+          for (int d = 0; d < 4; d += 3) begin
+            reg_read(input_spy_address(i, held_slot(i), r, h, d), data);
+            if (r >= held_row[i])
+              held_words[i].push_back(data);
+            else if (data != lanes[i].frame[256 * r + 128 * h + 32 * d +: 32])
+              fail($sformatf("lane %0d held frame row %0d half %0d dword %0d reads %08h, expected %08h", i, r, h,
+                             d, data, lanes[i].frame[256 * r + 128 * h + 32 * d +: 32]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic release_held_links();
+    int guard;
+    bit busy;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i].live_mute = 1;
+      lanes[i].halt_row = -1;
+    end
+    guard = 0;
+    do begin
+      cycles(1);
+      busy = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < LANES; i++)
+        busy |= lanes[i].row_out != 0;
+      guard++;
+      if (guard > 200)
+        fail("held frames never finished");
+    end while (busy);
+    crossings(1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      lanes[i].live_mute = 0;
+  endtask
+
+  task automatic check_held_status(string what);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      expect_reg(lane_input_spy(i), 32'hFFFF_FFFF, held_status[i],
+                 $sformatf("%s, lane %0d input spy status", what, i));
+  endtask
+
+  task automatic check_held_frames(string what);
+    check_held_status(what);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++) begin
+      int n;
+      n = 0;
+      /*verilator unroll_disable*/
+      for (int r = held_row[i]; r < ROWS; r++) begin
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++) begin
+          /*verilator unroll_disable*/
+          for (int d = 0; d < 4; d += 3) begin
+            logic [31:0] data;
+            reg_read(input_spy_address(i, held_slot(i), r, h, d), data);
+            if (data != held_words[i][n])
+              fail($sformatf("%s: lane %0d slot %0d row %0d half %0d dword %0d reads %08h, was %08h", what, i,
+                             held_slot(i), r, h, d, data, held_words[i][n]));
+            n++;
+          end
+        end
+      end
+    end
   endtask
 
   task automatic test_replay();
@@ -2516,6 +2894,27 @@ module castres_spy_tb;
     check_records();
     run_replay(0, 0);
     run_replay_frozen();
+
+    // Every link held inside a captured frame until the next arming has replayed. A mismatch before the capture
+    // leaves the interrupt pending, so that the planted mismatches freeze no replay before the longest has ended.
+    core_reset_begin();
+    cycles(16);
+    core_reset_end();
+    cycles(4);
+    resume();
+    arm_and_sync();
+    single_mismatch(5, 1, 2);
+    crossings(3);
+    pulse_crossing_zero();
+    crossings(6);
+    hold_links();
+    cycles(20);
+    freeze();
+    quiesce();
+    disarm();
+    wait_reach(DISARMED, 0);
+    note_held_frames();
+    run_replay(0, 0, 1);
   endtask
 
   // CLUSTER VECTORS
