@@ -11,8 +11,9 @@ create_generated_clock -name axi_clk -combinational -edges {1 2 5} -source [get_
     [get_pins $divider_gate/GCLK]
 
 # LINK CLOCKS
-# Each reaches only its own lane's lnk_clk pin, and no top path joins two of them or a link clock and core_clk, so
-# they need no clock groups here. The crossings are inside the lanes and bounded by the lane's own constraints.
+# Each reaches only its own lane's lnk_clk pin, and no functional top path joins two of them or a link clock and
+# core_clk, so they need no clock groups here. The crossings are inside the lanes and bounded by the lane's own
+# constraints. The scan chains are the exception, see TEST PORTS.
 for {set lane 0} {$lane < 8} {incr lane} {
     create_clock -name lnk_clk$lane -period 3118 [get_ports lnk_clk$lane]
 }
@@ -86,6 +87,14 @@ set_output_delay {*}$core 300 [get_ports {scan_out[*]}]
 # port changes any functional output.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Chains 0 to 2 enter every lane on link flip-flops, so here their data crosses from core_clk into a link clock at
+# the lanes' scan inputs. It carries nothing while scan_en is 0, and mode shift times it on scan_clk. As in the
+# lane's own constraints, the crossing is bounded to one core period and has no hold check.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set_max_delay 891 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk$lane]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk$lane]
+}
 
 # RESETS
 # The core and AXI resets are asynchronous and meet the top's synchronizers, so each is bounded to one period of its

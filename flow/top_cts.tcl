@@ -8,10 +8,13 @@ set block [ord::get_db_block]
 
 # CLOCK GATES
 # The gates that drive a register tree are made larger, and each SRAM keeps its own small gate beside its pin.
+# The divider gate's dont-touch mark, which keeps timing repair from cloning it, would stop the tree builder
+# (ODB-0370), so it is lifted until the tree is built.
 set gate_master [[ord::get_db] findMaster $clock_gate_tree_cell]
 set sram_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 0
     set drives_sram 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] getName] in $sram_masters} { set drives_sram 1 }
@@ -19,9 +22,7 @@ foreach inst [$block getInsts] {
     if {$drives_sram} {
         incr sram_gates
     } else {
-        $inst setDoNotTouch 0
         $inst swapMaster $gate_master
-        $inst setDoNotTouch 1
     }
 }
 if {$sram_gates != 18} { error "$sram_gates clock gates drive an SRAM, not 18" }
@@ -172,8 +173,10 @@ report_finish cts_tree [list \
     [format "axi_arrival        %.1f ps (mean, after %d delay buffers were removed)" $axi_arrival $removed_delays]]
 
 # REPAIR
+# The divider gate is marked again after the electrical repair, which may buffer its enable.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+[$block findInst $divider_gate_instance] setDoNotTouch 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 

@@ -11,13 +11,13 @@ foreach port $test_controls { unset_case_analysis [get_ports $port] }
 repair_design
 foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 
-# CLOCK GATES
-# Timing repair must not clone a clock gate: a copy of the AXI divider gate carries no axi_clk, so the registers
-# that it takes over are timed on core_clk (seen in the first top clock tree). The mark stays in the database for
-# every later repair, and comes after the electrical repair, which buffers the gates' test pins.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-}
+# AXI DIVIDER
+# Timing repair must not clone the divider gate: a copy of it carries no axi_clk, so the registers that it takes
+# over are timed on core_clk (seen in the first top clock tree). The mark stays in the database for every later
+# repair. Other clock gates stay free, because a dont-touch gate also stops the buffering of its enable.
+set divider_gate [get_cells -of_objects [get_property [get_clocks axi_clk] sources]]
+[sta::sta_to_db_inst $divider_gate] setDoNotTouch 1
+
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
