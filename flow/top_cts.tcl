@@ -122,6 +122,55 @@ set register_pins [get_pins -of_objects [all_registers -edge_triggered -clock co
 set lane_clock_pins [lmap pin $lane_pins {get_pins [[$pin getInst] getName]/core_clk}]
 set register_arrival [mean_arrival $register_pins]
 
+# EARLY GATED BRANCHES
+# The builder left some gated branches early, registers behind two gates by up to 150 ps (acc_addr, on the first
+# lane views). Each gate whose registers' mean arrival is more than a step ahead of all registers' gets delay
+# buffers in front of its clock pin.
+proc branch_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+set gate_delays 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set pins [branch_pins $gate]
+    if {[llength $pins] == 0} continue
+    set clock_pin [$gate findITerm CLK]
+    set added 0
+    while {[mean_arrival $pins] < $register_arrival - $lane_delay_step_ps && $added < $lane_delay_limit} {
+        set buffer [odb::dbInst_create $block $delay_master gate_delay_$gate_delays]
+        set net [odb::dbNet_create $block gate_delay_$gate_delays]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [$gate getLocation] x y
+        $buffer setLocation [expr {$x - ($added + 1) * $dbu}] $y
+        $buffer setPlacementStatus PLACED
+        incr gate_delays
+        incr added
+        estimate_parasitics -placement
+    }
+}
+set register_arrival [mean_arrival $register_pins]
+
 # AXI DIVIDER
 # Delay buffers that the builder put in front of the divider gate are taken out again, nearest first, while the
 # axi_clk registers' mean arrival is more than one buffer later than the core_clk registers'.
@@ -170,6 +219,7 @@ report_finish cts_tree [list \
     [format "register_arrival   %.1f ps (mean, core_clk at SS)" $register_arrival] \
     [format "lane_arrival       %.1f ps (mean pin arrival and %.1f ps of insertion)" $lane_arrival $lane_insertion] \
     "lane_delay_buffers $delay_buffers" \
+    "gate_delay_buffers $gate_delays" \
     [format "axi_arrival        %.1f ps (mean, after %d delay buffers were removed)" $axi_arrival $removed_delays]]
 
 # REPAIR
