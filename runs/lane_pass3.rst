@@ -85,3 +85,17 @@ post-route repair stage, whose incremental detailed route does not work yet
 The outline is 132.57 x 68.58 um (core 128.25 x 64.26 um), 1:1.93 with the
 buses on the short west edge, at 57.9% starting utilization with the scan
 flip-flops. Placed cell area is 4,918.6 um2 with 34.9 um2 of taps.
+
+Sign-off run
+------------
+
+``signoff run signoff/spy_lane.toml -j 6 --record --out build/signoff/spy_lane``
+on this pass gave **SIGNOFF OPEN**: 26 checks passed and slack is open on
+its pending row. rtl now passes (the state encoding is the RTL's), and so do
+electrical (no slew over the limit with the 30% margin), clocks, drc, lvs,
+equiv, gatesim, power (9.44 mW), ir, coverage and mutants. Its figures are in
+``runs/signoff.csv`` (setup slack -35.4 ps, hold slack -2.5 ps, 33,186 timed
+endpoints, 282,110 um of wire). The scan shift simulation on this pass's
+final database (``make scan-shift LEVEL=spy_lane
+DB=build/spy_lane/final.odb``) flushed all eight chains (1,000, 1,000, 1,000,
+1,000, 999, 999, 999 and 999 stages) in 24 s.
