@@ -249,3 +249,42 @@ Not checked
 - Top idle power ran on a synthesised netlist with an unbuffered clock. Its share
   will depend on how much of the top's clock is gated when disarmed.
 - The full sign-off runs of the ``signoff`` target were not started here.
+
+Lane, third pass
+----------------
+
+``make own-checks-lane OWN_THREADS=4`` on the lane's third pass and its sign-off
+run (``build/signoff/spy_lane``, SIGNOFF OPEN): every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - ``lnk_clk`` insertion (ps)
+     - 316.0
+     - 234.5
+     - 188.8
+     - 350
+   * - ``core_clk`` skew (ps)
+     - 42.6
+     - 37.1
+     - 34.5
+     - 80
+   * - ``lnk_clk`` skew (ps)
+     - 36.1
+     - 30.3
+     - 27.1
+     - 80
+   * - hold-repair area, func and shift
+     - 2.84%
+     - 2.84%
+     - 2.84%
+     - 8%
+
+SLVT share 3.29% (1,012 of 30,784 cells), static drop 0.267% on VDD and
+0.324% on VSS against 1%, and idle power 8.6% of the workload at TT (0.810 mW
+against 9.456 mW) against 15%.
