@@ -9,49 +9,53 @@ in ASAP7 at 1.122 GHz as eight copies of one hardened lane partition
 (`spy_lane`) beside a top (`castres_spy`) that holds the AXI4-Lite register
 file, capture arming, mismatch merge and all 18 SRAMs.
 
-![spy_lane after placement](runs/images/spy_lane_placed.png)
+![spy_lane routed, third pass](runs/images/spy_lane_final.png)
 
-The design is **not signed off**. Both levels are built at full size from
-RTL; the lane has been taken to GDS once and the top is placed.
+The design is **not signed off**. Both levels have been taken from RTL to GDS
+with the project's own flow. The lane's sign-off run is SIGNOFF OPEN with one
+open check (setup at SS, -35.4 ps). The top's first pass is described in
+`runs/top_pass1.rst`.
+
+The RTL is **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
+From there on an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
 Figures at SS 0.63 V 100 C with 27 ps uncertainty and 5% derates, hold at FF,
 unless noted. "Run" names the record in `runs/`. Top figures rest on the
-SRAMs' typical-only views and are estimates.
+SRAMs' typical-only views.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | placed +34 ps, routed and extracted -33.6 ps | placed -31.3 ps (scan_out only, logic +190 ps) | lane_place, lane_route, top_place |
-| hold | at TT and FF | routed +6.2 ps func, +1.3 ps shift at FF | not built | lane_route |
+| core_clk setup | 0.891 ns | -35.4 ps after extraction, 14 endpoints (missed) | see `top_pass1` | lane_pass3, top_pass1 |
+| hold | every corner and mode | +6.2 ps func, -2.5 ps shift at FF (missed) | see `top_pass1` | lane_pass3, top_pass1 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
-| cells (synthesized) | lane 50,000, top 32,000, 1.5 times at most | 25,396 | 31,573 | align_depth, top_place |
-| starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | lane_place, top_place |
-| SLVT share | at most 32% | 3.43% routed | 1.17% placed | lane_signoff, top_place |
-| skew | 80 ps in a lane, 100 ps flat | core 109 ps, lnk 125 ps routed (missed) | no tree yet | lane_route |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 408 ps routed (missed), core 434 ps | no tree yet | lane_route |
-| hold-repair area | 8% lane, 10% top | 1.83% at every corner and mode | not built | lane_signoff |
-| idle power | at most 15% of full load | not measured | not measured | |
-| static IR drop | 1% lane, 2% top, 3% per rail | 0.29% | not measured | lane_signoff |
-| DRC, LVS | no error beyond a stock block's | DRC 0, LVS passes | not built | lane_signoff |
-| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_signoff, bench |
-| mutants | 85% of 30, 70% of 20 control | 90%, 90% | 93.3%, 90% | lane_signoff, bench |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | not run | lane_signoff |
+| cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 | lane_pass3, rtl_freeze |
+| starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
+| SLVT share | at most 32% | 3.29% | see `top_pass1` | own_checks |
+| skew | 80 ps in a lane, 100 ps flat | core 42.6 ps, lnk 36.1 ps | see `top_pass1` | own_checks |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 316 ps | see `top_pass1` | own_checks |
+| hold-repair area | 8% lane, 10% top | 2.84% at every corner and mode | see `top_pass1` | own_checks |
+| idle power | at most 15% of full load | 8.6% at TT | not measured | own_checks |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.267%, VSS 0.324% | see `top_pass1` | own_checks |
+| DRC, LVS | no error beyond a stock block's | pass | see `top_pass1` | lane_pass3 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_pass3, bench |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 96.7%, 90.0% | bench |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack open | see `top_pass1` | lane_pass3 |
 
 ## Status
 
-The RTL of both levels, the testbench, the reference and Murphi models and
-the lane's first pass to GDS are in. The design is not signed off:
-
-* The lane misses setup at SS after extraction by 33.6 ps, on `scan_out`
-  (whose setup is now false in mode func, after that run) and on the alignment
-  lookup (-21 ps), and the full sign-off run on it found slew on a few nets
-  over 320 ps. Its clock tree misses skew and `lnk_clk` insertion.
-* The top is placed but has no clock tree, routing or GDS yet.
-* Idle power is not measured and the idle-power script has never run. The
-  top has no hold-repair or IR figure yet.
-* Every miss stands in `signoff/pending` with its figure.
-* Mutant survivors and a possible replay corner fault are listed in
+* The lane misses setup at SS after extraction by 35.4 ps on 14 endpoints and
+  shift hold at FF by 2.5 ps. Its second pass met both, but kept six pins over
+  the slew limit; the larger slew margin of the third pass cost the slack. The
+  post-route repair stage that would close both is not working yet: its
+  incremental detailed route broke down (`runs/lane_pass2.rst`).
+* The top's first clock tree sits far above its insertion targets, and its
+  setup and hold misses follow from it (`runs/top_pass1.rst`).
+* Every miss stands in `signoff/pending` with its figure, and the checks that
+  the project measures itself are in `runs/own_checks.rst`.
+* Mutant survivors that the bench does not kill are argued in
   `runs/bench.rst`.
 
 ## Tools
@@ -62,6 +66,17 @@ Icarus Verilog 13, KLayout, Python 3 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 `rumur`.
 
+## Build and sign-off
+
+```
+make finish LEVEL=spy_lane   # lane to GDS, views for the top, timing at every corner
+make top-finish              # top to GDS on the lane's views
+make signoff                 # both sign-off runs with --record, then the own checks
+```
+
+Each stage writes `build/LEVEL/STAGE.odb` and reruns only when the content of
+its inputs changes.
+
 ## Test
 
 ```
@@ -69,10 +84,10 @@ make test
 ```
 
 runs the reference-model tests, the four-state Icarus check, `signoff run
---only lock,design,bench,mutants` on both levels, the lane flow through global
-placement with the floorplan check, and `signoff run --early` on the lane's
-placed database and the top's synthesized netlist. CI runs `.ci/run`, which
-installs pytest and calls `make test`.
+--only lock,design,bench,coverage,mutants` on both levels, the lane flow
+through global placement with the floorplan check, and `signoff run --early`
+on the lane's stitched database and the top's synthesized netlist. CI runs
+`.ci/run`, which installs pytest and calls `make test`.
 
 ## Layout
 
@@ -87,5 +102,5 @@ installs pytest and calls `make test`.
 | `scripts/` | own checks: floorplan, scan shift, four-state, clocks, hold area, SLVT, idle power, IR split, flat timing |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, integration notes, review table |
-| `runs/` | run table and records |
+| `runs/` | run table, records, layout pictures and `signoff.csv` |
 | `tests/` | model tests, test inputs (`cases/`) |
