@@ -99,9 +99,27 @@ views, so they are estimates.
      - 0
      - 0
      - 5,432
+   * - ``lane_pass3``
+     - lane
+     - GDS, views and sign-off (SIGNOFF OPEN)
+     - -35.4
+     - -221
+     - +6.2 (func), -2.5 (shift)
+     - 0
+     - 0
+     - 5,442
+   * - ``top_pass1``
+     - top
+     - see the record
+     - see the record
+     - –
+     - see the record
+     - 0 (global route)
+     - –
+     - 105,000 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
-``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
+``lane_pass3.rst``, ``top_pass1.rst``, ``rtl_freeze.rst``, ``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
 holds the figures of the latest sign-off run of each level, as ``signoff run
 --record`` writes them.
