@@ -140,9 +140,17 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream.py build/spy_lane/final.g
 $(TOP_DIR)/reports/placed.png: $(TOP_DIR)/placed.odb flow/picture.py
 	env PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 
+# TIMING AT EACH CORNER
+# As sign-off reads it, one corner and one mode a session, on the extracted parasitics.
+TOP_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_DIR)/reports/timing_$(mode)_$(corner).txt))
+$(TOP_DIR)/reports/timing_%.txt: $(TOP_DIR)/final.odb flow/corner_timing.tcl flow/open_corner.tcl $(TOP_SDC)
+	$(call top_stage,timing_$*,env $(TOP_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) flow/corner_timing.tcl)
+	@cat $@
+
 # TARGETS
 .PHONY: top-lane-estimate top-synth top-floorplan top-scan top-pdn top-place-global top-place
-.PHONY: top-stitch top-cts top-route-global top-route top-final top-gds top-finish
+.PHONY: top-stitch top-cts top-route-global top-route top-final top-gds top-timing top-finish
 top-lane-estimate: $(TOP_ESTIMATE_DIR)/spy_lane.lef
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -156,7 +164,8 @@ top-route-global: $(TOP_DIR)/grouted.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
 top-gds: $(TOP_DIR)/final.gds
-top-finish: top-final top-gds
+top-timing: $(TOP_TIMING_REPORTS)
+top-finish: top-final top-gds top-timing
 
 $(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.odb flow/picture.py
 	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
