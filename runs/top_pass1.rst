@@ -49,6 +49,11 @@ The SRAMs have typical views only, derated by 10% each way.
      - 43,785
      - –
      - +11.8 (shift)
+   * - global route and repair
+     - 3,266
+     - 46,293
+     - -198.6 / -2,411
+     - -366.6 / -10,129
 
 Scan
 ----
@@ -120,3 +125,32 @@ declares them false in that mode belongs to the next pass, since a changed
 constraint reruns the top from its floorplan. The ``axi_clk`` hold misses
 come from the merged divider copy's branch, which the builder placed for the
 copy and which arrives late under the divider gate.
+
+Routing
+-------
+
+Global route had no overflow on either pass. Usage after repair was 9.8% on
+M2, 17.6% on M3, 13.7% on M4, 17.7% on M5, 14.7% on M6 and 10.2% on M7, with
+the busiest gcells in the spine between the lane column and the output spies
+(x = 141 to 158 um). The repair at global route took 55 minutes, most of it in
+hold repair, which added only 28 buffers: the hold misses come from clock
+skew, which buffers on the data paths cannot repair within the setup room.
+
+Detailed route did not converge in this pass. The first iteration ended with
+34,434 markers after 28 minutes (six threads, 22 GB), against 16,249 on the
+whole lane, and the second iteration was no lower at a third of its way. The
+markers arrived in bursts as the router reached particular regions (9,725 by
+20% of the first iteration, another 8,000 by 50%), so they sit in a few
+places rather than across the die. Their report is written only when the
+router stops. Without a routed database the top has no final netlist, no GDS
+and no sign-off run in this pass.
+
+The likely cause is the spine. All of the top's logic sits in the 24.95 um
+strip between the lane column and the output spies (``images/castres_spy_placed.png``),
+where each lane brings 704 pins out on its east edge within 64 um of height
+(about one pin every 0.09 um), and each output spy has its pins on its west
+edge facing the same strip. The next floorplan needs a wider spine or the
+lanes' east pins spread over two layers and more of the lane's height, and the
+router's marker report to confirm where the markers are.
+
+The picture of the placed top is ``images/castres_spy_placed.png``.
