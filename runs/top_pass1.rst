@@ -138,7 +138,9 @@ skew, which buffers on the data paths cannot repair within the setup room.
 
 Detailed route did not converge in this pass. The first iteration ended with
 34,434 markers after 28 minutes (six threads, 22 GB), against 16,249 on the
-whole lane, and the second iteration was no lower at a third of its way. The
+whole lane, and the second still had 25,148 at 60% of its way, after another
+22 minutes. At that rate it would not have finished in hours, so the run was
+stopped. The
 markers arrived in bursts as the router reached particular regions (9,725 by
 20% of the first iteration, another 8,000 by 50%), so they sit in a few
 places rather than across the die. Their report is written only when the
