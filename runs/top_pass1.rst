@@ -143,16 +143,50 @@ whole lane, and the second still had 25,148 at 60% of its way, after another
 stopped. The
 markers arrived in bursts as the router reached particular regions (9,725 by
 20% of the first iteration, another 8,000 by 50%), so they sit in a few
-places rather than across the die. Their report is written only when the
-router stops. Without a routed database the top has no final netlist, no GDS
-and no sign-off run in this pass.
+places rather than across the die. Without a routed database the top has no
+final netlist, no GDS and no sign-off run in this pass.
 
-The likely cause is the spine. All of the top's logic sits in the 24.95 um
-strip between the lane column and the output spies (``images/castres_spy_placed.png``),
-where each lane brings 704 pins out on its east edge within 64 um of height
-(about one pin every 0.09 um), and each output spy has its pins on its west
-edge facing the same strip. The next floorplan needs a wider spine or the
-lanes' east pins spread over two layers and more of the lane's height, and the
-router's marker report to confirm where the markers are.
+To find the markers, the router was run again from the global-route database
+on eight threads for two iterations, with its marker report
+(``reports/route_diag_drc.rpt``, 46 minutes). It ended with 17,299 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where (x in um)
+     - Markers
+   * - the lanes' east pin edge, 137 to 139
+     - 9,438
+   * - over the lanes, below 130
+     - 3,947
+   * - the output spies' pins and east of them, from 150
+     - 2,763
+   * - the spine, 139 to 150
+     - 1,142
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule and layer
+     - Markers
+   * - rectangle only, M6
+     - 4,748
+   * - end-of-line keep-out, M7
+     - 3,045
+   * - short, M6
+     - 2,358
+   * - cut short, V6
+     - 1,480
+   * - end-of-line keep-out, M2
+     - 1,131
+   * - metal spacing, M6
+     - 870
+
+So the router fails at the lanes' east edge, where each lane brings 704 pins
+out on M4 and M6 within 64 um of height, and the M6 pins can only be reached
+from M7 between the top's M7 supply straps. The spine itself is a small part.
+The next pass needs the lanes' east pins on layers that the top reaches from
+the side (M4 and M5 only, at a wider pitch over more of the edge), or fewer
+pins, and the top's M7 straps clear of the pin edge.
 
 The picture of the placed top is ``images/castres_spy_placed.png``.

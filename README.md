@@ -54,8 +54,9 @@ SRAMs' typical-only views.
   incremental detailed route broke down (`runs/lane_pass2.rst`).
 * The top's first clock tree sits far above its insertion targets, and its
   setup and hold misses follow from it. Its detailed route did not converge
-  (34,434 markers after the first iteration), most likely in the spine, where
-  each lane's 704 east pins meet the output spies (`runs/top_pass1.rst`).
+  (34,434 markers after the first iteration). Most markers sit at the lanes'
+  east edge, where each lane brings 704 pins out on M4 and M6 within 64 um
+  (`runs/top_pass1.rst`).
 * A post-route repair stage, tried on the lane, broke down in its incremental
   detailed route and was withdrawn (`runs/lane_pass2.rst`).
 * `flow/top_stitch.tcl` repeats the ordering procedures of `flow/stitch.tcl`;
