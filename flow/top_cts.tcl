@@ -51,6 +51,25 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr $clock_ndr \
     -buf_list $clock_buffers -root_buf $clock_root_buffer
 
+# DIVIDER CLONES
+# The tree builder clones a clock gate whose sinks lie far apart, and a copy of the divider gate carries no axi_clk.
+# Each copy's branch goes back under the divider gate itself, and the copy goes.
+set divider [$block findInst $divider_gate_instance]
+set divider_net [[$divider findITerm GCLK] getNet]
+set divider_clones 0
+foreach inst [$block getInsts] {
+    if {$inst eq $divider || ![string match "*$divider_gate_instance" [$inst getName]]} continue
+    set clone_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $divider_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr divider_clones
+}
+
 # LANE BRANCH
 # The branch starts at the port with a chain of buffers, one more for each step that the lanes' registers stand
 # ahead of the top's, so that both meet at the mean. The lanes' insertion is the mean of their views' earliest and
@@ -220,6 +239,7 @@ report_finish cts_tree [list \
     [format "lane_arrival       %.1f ps (mean pin arrival and %.1f ps of insertion)" $lane_arrival $lane_insertion] \
     "lane_delay_buffers $delay_buffers" \
     "gate_delay_buffers $gate_delays" \
+    "divider_clones     $divider_clones (merged back)" \
     [format "axi_arrival        %.1f ps (mean, after %d delay buffers were removed)" $axi_arrival $removed_delays]]
 
 # REPAIR
