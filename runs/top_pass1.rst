@@ -1,9 +1,9 @@
 First full pass of the top
 ==========================
 
-The top was built from synthesis to GDS (``make top-finish``) on the lane
-views of the lane's third pass (``lane_pass3``), with the RTL frozen at
-``da3b575``. Setup at SS with 27 ps uncertainty and 5% derates, hold at FF.
+The top was built from synthesis through global route (``make top-finish``,
+stopped in detailed route) on the lane views of the lane's third pass
+(``lane_pass3``), with the RTL frozen at ``da3b575``. Setup at SS with 27 ps uncertainty and 5% derates, hold at FF.
 The SRAMs have typical views only, derated by 10% each way.
 
 .. list-table::
@@ -99,9 +99,9 @@ Three faults of the tree builder shaped this:
   ``core_clk``. The copies are merged back after the tree, and the divider
   gate is marked dont-touch for timing repair, which cloned it in placement.
 
-The register tree is still far too deep: every path crosses five to eighteen
-delay buffers that the builder adds to balance the gated branches against the
-ungated registers, and 922.5 ps of insertion at SS stands against the
+The register tree is still far too deep: most of its paths cross five to
+eighteen delay buffers that the builder adds to balance the gated branches
+against the ungated registers (counted on a trial tree), and 922.5 ps of insertion at SS stands against the
 specification's 595 ps.
 
 Worst paths after the clock tree
