@@ -101,8 +101,8 @@ Three faults of the tree builder shaped this:
 
 The register tree is still far too deep: most of its paths cross five to
 eighteen delay buffers that the builder adds to balance the gated branches
-against the ungated registers (counted on a trial tree), and 922.5 ps of insertion at SS stands against the
-specification's 595 ps.
+against the ungated registers (counted on a trial tree), and 922.5 ps of
+insertion at SS stands against the specification's 595 ps.
 
 Worst paths after the clock tree
 --------------------------------
