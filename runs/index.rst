@@ -110,13 +110,13 @@ views, so they are estimates.
      - 5,442
    * - ``top_pass1``
      - top
-     - see the record
-     - see the record
-     - –
-     - see the record
-     - 0 (global route)
-     - –
-     - 105,000 with macros
+     - global route; detailed route stopped, not converging
+     - -198.6
+     - -2,411
+     - -366.6
+     - 0
+     - 34,434 router markers
+     - 105,335 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
