@@ -88,6 +88,13 @@ set_output_delay {*}$core 300 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# The same holds at each lane's scan inputs, which the top's chains reach from the top's lockup latch or from the
+# lane before, whose scan_out is driven by a lockup latch that launches on the falling edge. While scan_en is 0 they
+# reach only deselected scan inputs, and the lane's equivalence check, with scan_en held at 0, proves that they
+# change no functional register or output. The lane's timing view keeps their arcs because it is written without
+# modes. Setup here is timed in mode shift, and the hold checks stay.
+set_false_path -setup -to [get_pins {u_lane*/scan_in[*]}]
+
 # Chains 0 to 2 enter every lane on link flip-flops, so here their data crosses from core_clk into a link clock at
 # the lanes' scan inputs. It carries nothing while scan_en is 0, and mode shift times it on scan_clk. As in the
 # lane's own constraints, the crossing is bounded to one core period and has no hold check.

@@ -28,22 +28,23 @@ foreach port [get_ports *] {
 }
 
 # SLOTS
-# Every second track of each pin layer, or every track where an edge is crowded, within the core's span so that
-# the corners stay free.
+# Every second track of each pin layer, or every track where an edge is crowded, along the die's edge but for a
+# keep-out at each corner.
 proc edge_slots {edge stride} {
-    global block core pin_layers dbu
+    global block die pin_layers dbu pin_corner_keepout
+    set keepout [expr {round($pin_corner_keepout * $dbu)}]
     set slots {}
     foreach name $pin_layers {
         set layer [[ord::get_db_tech] findLayer $name]
         set grid [$block findTrackGrid $layer]
         if {$edge in {west east}} {
             set positions [$grid getGridY]
-            set low [$core yMin]
-            set high [$core yMax]
+            set low [expr {[$die yMin] + $keepout}]
+            set high [expr {[$die yMax] - $keepout}]
         } else {
             set positions [$grid getGridX]
-            set low [$core xMin]
-            set high [$core xMax]
+            set low [expr {[$die xMin] + $keepout}]
+            set high [expr {[$die xMax] - $keepout}]
         }
         set index 0
         foreach position $positions {

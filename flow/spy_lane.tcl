@@ -14,9 +14,13 @@ set period_ps 891
 set test_controls {scan_en test_mode} ;# held low in the functional constraints
 
 # PINS
-# Each edge lists its port groups from south to north, spread evenly along the edge.
-set pin_layers {M4 M6}
+# Each edge lists its port groups from south to north, spread evenly along the edge. Pins sit on every second M4
+# track, from 0.3 um inside the die's corners: the top's router reached M6 pins only by vias dropped inside them,
+# which shorted the lane's obstruction and each other's M7 line ends (the top's first pass, 9,438 markers at the
+# lanes' east edge), while the M4 pins of the same edge were reached from the side.
+set pin_layers {M4}
 set pin_length 0.25
+set pin_corner_keepout 0.3
 set pin_edges [dict create \
     west {lnk_data[*] lnk_valid lnk_clk lnk_rst_n live_valid live_tag[*] live_data[*]} \
     east {ospy_wdata[*] ospy_addr[*] ospy_we ospy_ce ispy_ce ispy_we ispy_addr[*] ispy_wdata[*]

@@ -94,7 +94,7 @@ TOP_FINISH_COMMON = $(TOP_COMMON) flow/finish.tcl flow/top_settings_finish.tcl $
 
 $(TOP_DIR)/stamps/stitched.hash: $(TOP_DIR)/placed.odb $(TOP_SDC) flow/top_stitch.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
-$(TOP_DIR)/stamps/cts.hash: $(TOP_DIR)/stitched.odb $(TOP_SDC) flow/top_cts.tcl $(TOP_FINISH_COMMON) FORCE
+$(TOP_DIR)/stamps/cts.hash: $(TOP_DIR)/stitched.odb $(TOP_SDC) flow/top_cts.tcl flow/top_hold.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/hold_shift.hash: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/hold_shift.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
@@ -109,10 +109,12 @@ $(TOP_DIR)/stitched.odb: $(TOP_DIR)/stamps/stitched.hash
 	$(call top_stage,stitched,env $(TOP_ENV) $(OPENROAD) flow/top_stitch.tcl)
 	@cat $(TOP_DIR)/reports/stitched.txt
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts.hash
-	$(call top_stage,cts,env $(TOP_ENV) $(OPENROAD) flow/top_cts.tcl)
+	$(call top_stage,cts_tree,env $(TOP_ENV) $(OPENROAD) flow/top_cts.tcl)
+	@cat $(TOP_DIR)/reports/cts_repair.txt
+	$(call top_stage,cts,env $(TOP_ENV) $(OPENROAD) flow/top_hold.tcl)
 	@cat $(TOP_DIR)/reports/cts.txt
 $(TOP_DIR)/hold_shift.odb: $(TOP_DIR)/stamps/hold_shift.hash
-	$(call top_stage,hold_shift,env $(TOP_ENV) $(OPENROAD) flow/hold_shift.tcl)
+	$(call top_stage,hold_shift,env $(TOP_ENV) REPAIR_CORNERS="ss ff" $(OPENROAD) flow/hold_shift.tcl)
 	@cat $(TOP_DIR)/reports/hold_shift.txt
 $(TOP_DIR)/grouted.odb: $(TOP_DIR)/stamps/grouted.hash
 	$(call top_stage,grouted,env $(TOP_ENV) $(OPENROAD) flow/route_global.tcl)

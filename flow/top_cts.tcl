@@ -70,6 +70,14 @@ foreach inst [$block getInsts] {
     incr divider_clones
 }
 
+# The copy's branch now hangs from the divider gate by the wire to where the copy stood, unbuffered: in the first
+# pass its registers came out up to 580 ps after the rest of axi_clk, and hold failed by 331 ps at FF. A second
+# tree build on the gate's net alone stops in the builder's characterization (CTS-0065), so the long clock wires
+# get repeaters instead.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+repair_clock_nets
+
 # LANE BRANCH
 # The branch starts at the port with a chain of buffers, one more for each step that the lanes' registers stand
 # ahead of the top's, so that both meet at the mean. The lanes' insertion is the mean of their views' earliest and
@@ -129,6 +137,12 @@ set root_x $branch_x
 global_connect
 set delay_master [[ord::get_db] findMaster $lane_delay_buffer]
 
+proc min_arrival {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+proc max_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
@@ -240,6 +254,7 @@ report_finish cts_tree [list \
     "lane_delay_buffers $delay_buffers" \
     "gate_delay_buffers $gate_delays" \
     "divider_clones     $divider_clones (merged back)" \
+    [format "axi_spread         %.1f to %.1f ps" [min_arrival $axi_pins] [max_arrival $axi_pins]] \
     [format "axi_arrival        %.1f ps (mean, after %d delay buffers were removed)" $axi_arrival $removed_delays]]
 
 # REPAIR
@@ -258,5 +273,5 @@ check_placement -verbose
 check_supplies
 
 estimate_parasitics -placement
-report_finish cts
-write_stage cts
+report_finish cts_repair
+write_stage cts_tree

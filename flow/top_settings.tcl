@@ -63,5 +63,5 @@ set test_controls {scan_en test_mode}
 set place_density 0.60
 set place_options {-timing_driven -timing_driven_net_reweight_overflow {64 29}}
 
-# Six threads: the machine is shared.
-set thread_count 6
+# Eight threads: the machine is shared with one other run of six.
+set thread_count 8

@@ -25,11 +25,19 @@ set lane_delay_limit 30
 set divider_gate_instance u_axi_clock.u_gate.u_icg
 
 # TIMING REPAIR
-set repair_corners {ss ff}
+# axi_clk is generated from core_clk, and with both corners loaded in one session its latency mixes them: the fast
+# scene took the slow corner's delay up to the divider gate, so hold into the axi_clk registers read about 300 ps
+# worse than it is (the first pass: -331 ps at FF), and repair chased it for most of an hour at global route. The
+# functional repairs therefore load one corner a session: the slow corner in the tree and global-route stages, and
+# the fast corner in a hold session of its own after the tree (flow/top_hold.tcl). Mode shift has no generated
+# clock, so its hold stage loads both (REPAIR_CORNERS from the Makefile).
+set repair_corners [expr {[info exists ::env(REPAIR_CORNERS)] ? $::env(REPAIR_CORNERS) : {ss}}]
 set setup_margin_ps 30
 set hold_margin_ps 12
 set hold_buffer_percent 40
-set slew_margin_pct 15
+# The lane's second pass kept 15% and six pins went over the slew limit after extraction; its third kept 30% and
+# none did.
+set slew_margin_pct 30
 set cap_margin_pct 10
 
 # GLOBAL ROUTE
