@@ -117,9 +117,18 @@ views, so they are estimates.
      - 0
      - 34,434 router markers
      - 105,335 with macros
+   * - ``lane_pass4``
+     - lane
+     - GDS, views and sign-off (SIGNOFF OPEN)
+     - +7.8
+     - 0
+     - -0.85 (func and shift)
+     - 0
+     - 0
+     - 5,442
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
-``lane_pass3.rst``, ``top_pass1.rst``, ``rtl_freeze.rst``, ``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
+``lane_pass3.rst``, ``top_pass1.rst``, ``lane_pass4.rst``, ``top_pass2.rst``, ``rtl_freeze.rst``, ``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
 holds the figures of the latest sign-off run of each level, as ``signoff run
 --record`` writes them.

@@ -99,4 +99,29 @@ in shift, 1.27 ps in all). Setup slack is +7.8 ps, power 9.51 mW, 283,704 um
 of wire; rtl, electrical, clocks, drc, lvs, equiv, gatesim, ir, coverage and
 mutants pass. Its figures are in ``runs/signoff.csv``.
 
+Own checks (``make own-checks-lane``, on this sign-off run's database and
+parasitics) all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (limit)
+   * - ``lnk_clk`` insertion, SS / TT / FF
+     - 302.6 / 223.4 / 179.1 ps (350)
+   * - skew at SS, ``core_clk`` / ``lnk_clk``
+     - 47.7 / 22.6 ps (80)
+   * - hold-repair area, every corner and mode
+     - 2.85%, 154.9 of 5,442.4 um2 (8%)
+   * - SLVT share
+     - 3.35%, 1,031 of 30,801 cells (32%)
+   * - static drop, VDD / VSS
+     - 0.278% / 0.284% (1%)
+   * - idle power at TT
+     - 8.4%, 0.798 of 9.530 mW (15%)
+
+The scan shift simulation of this pass's final database (``make -f
+scripts/scan.mk scan-shift LEVEL=spy_lane DB=build/spy_lane/final.odb``)
+flushed all eight chains in 23 s.
+
 The picture of the routed lane is ``images/spy_lane_pass4_final.png``.

@@ -9,11 +9,12 @@ in ASAP7 at 1.122 GHz as eight copies of one hardened lane partition
 (`spy_lane`) beside a top (`castres_spy`) that holds the AXI4-Lite register
 file, capture arming, mismatch merge and all 18 SRAMs.
 
-![spy_lane routed, third pass](runs/images/spy_lane_final.png)
+![spy_lane routed, fourth pass](runs/images/spy_lane_pass4_final.png)
 
 The design is **not signed off**. The lane has been taken from RTL to GDS with
-the project's own flow, and its sign-off run is SIGNOFF OPEN with one open
-check (setup at SS, -35.4 ps). The top's first pass reached global route with
+the project's own flow, and its sign-off run on the fourth pass is SIGNOFF
+OPEN with one open check (hold at FF, -0.85 ps on two endpoints; setup is met,
+`runs/lane_pass4.rst`). The top's first pass reached global route with
 no overflow, but its detailed route did not converge, so the top has no GDS
 and no sign-off run yet (`runs/top_pass1.rst`).
 
@@ -29,29 +30,29 @@ SRAMs' typical-only views.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | -35.4 ps after extraction, 14 endpoints (missed) | -198.6 ps at global route (missed) | lane_pass3, top_pass1 |
-| hold | every corner and mode | +6.2 ps func, -2.5 ps shift at FF (missed) | -366.6 ps at global route (missed) | lane_pass3, top_pass1 |
+| core_clk setup | 0.891 ns | +7.8 ps after extraction | -198.6 ps at global route (missed) | lane_pass4, top_pass1 |
+| hold | every corner and mode | -0.85 ps at FF on 2 endpoints, func and shift (missed) | -366.6 ps at global route (missed) | lane_pass4, top_pass1 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
-| cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 | lane_pass3, rtl_freeze |
+| cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 | lane_pass4, rtl_freeze |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 3.29% | 1.2% placed | own_checks, top_pass1 |
-| skew | 80 ps in a lane, 100 ps flat | core 42.6 ps, lnk 36.1 ps | not measured flat; 231.5 ps in the latency report at global route (missed) | own_checks, top_pass1 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 316 ps | core 953 ps, axi 1,878 ps at global route (missed) | own_checks, top_pass1 |
-| hold-repair area | 8% lane, 10% top | 2.84% at every corner and mode | not measured | own_checks |
-| idle power | at most 15% of full load | 8.6% at TT | not measured | own_checks |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.267%, VSS 0.324% | not measured | own_checks |
-| DRC, LVS | no error beyond a stock block's | pass | no GDS | lane_pass3 |
-| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_pass3, bench |
+| SLVT share | at most 32% | 3.35% | 1.2% placed | lane_pass4, top_pass1 |
+| skew | 80 ps in a lane, 100 ps flat | core 47.7 ps, lnk 22.6 ps | not measured flat; 231.5 ps in the latency report at global route (missed) | lane_pass4, top_pass1 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 302.6 ps | core 953 ps, axi 1,878 ps at global route (missed) | lane_pass4, top_pass1 |
+| hold-repair area | 8% lane, 10% top | 2.85% at every corner and mode | not measured | lane_pass4 |
+| idle power | at most 15% of full load | 8.4% at TT | not measured | lane_pass4 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.278%, VSS 0.284% | not measured | lane_pass4 |
+| DRC, LVS | no error beyond a stock block's | pass | no GDS | lane_pass4 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_pass4, bench |
 | mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 96.7%, 90.0% | bench |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack open | not run | lane_pass3 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack open | not run | lane_pass4 |
 
 ## Status
 
-* The lane misses setup at SS after extraction by 35.4 ps on 14 endpoints and
-  shift hold at FF by 2.5 ps. Its second pass met both, but kept six pins over
-  the slew limit; the larger slew margin of the third pass cost the slack. The
-  post-route repair stage that would close both is not working yet: its
-  incremental detailed route broke down (`runs/lane_pass2.rst`).
+* The lane's fourth pass, with every pin on M4, meets setup after extraction
+  (+7.8 ps at SS) but misses hold at FF by 0.85 and 0.43 ps on two
+  reference-pipeline endpoints, in both modes. The post-route repair stage that
+  would mend them is not working yet: its incremental detailed route broke
+  down (`runs/lane_pass2.rst`).
 * The top's first clock tree sits far above its insertion targets, and its
   setup and hold misses follow from it. Its detailed route did not converge
   (34,434 markers after the first iteration). Most markers sit at the lanes'
@@ -59,11 +60,13 @@ SRAMs' typical-only views.
   (`runs/top_pass1.rst`).
 * A post-route repair stage, tried on the lane, broke down in its incremental
   detailed route and was withdrawn (`runs/lane_pass2.rst`).
-* `flow/top_stitch.tcl` repeats the ordering procedures of `flow/stitch.tcl`;
-  sharing them changes the lane's stitch stage, which waits for the lane's
-  next pass.
+* `flow/top_stitch.tcl` repeats the ordering procedures of `flow/stitch.tcl`,
+  and `flow/top_hold.tcl` repeats the legalize-and-report ending of the other
+  repair stages. Sharing them changes files that every lane stage hashes, so
+  it reruns the lane; the fourth pass was started without it.
 * Every miss stands in `signoff/pending` with its figure, and the checks that
-  the project measures itself are in `runs/own_checks.rst`.
+  the project measures itself are in `runs/own_checks.rst` (third pass) and
+  `runs/lane_pass4.rst` (fourth).
 * Mutant survivors that the bench does not kill are argued in
   `runs/bench.rst`.
 
