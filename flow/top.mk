@@ -100,7 +100,7 @@ $(TOP_DIR)/stamps/hold_shift.hash: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/hold_shift
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_global.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
-$(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl $(TOP_FINISH_COMMON) FORCE
+$(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl flow/top_names.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/final.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/final.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
@@ -121,6 +121,7 @@ $(TOP_DIR)/grouted.odb: $(TOP_DIR)/stamps/grouted.hash
 	@cat $(TOP_DIR)/reports/grouted.txt
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/routed.hash
 	$(call top_stage,routed,env $(TOP_ENV) $(OPENROAD) flow/route.tcl)
+	$(call top_stage,names,env $(TOP_ENV) $(OPENROAD) flow/top_names.tcl)
 	@cat $(TOP_DIR)/reports/routed.txt
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.hash
 	$(call top_stage,final,env $(TOP_ENV) $(OPENROAD) flow/final.tcl)
