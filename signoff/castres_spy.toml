@@ -71,3 +71,13 @@ reason = "scan flops and chains are inserted after synthesis; the RTL declares t
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches at the end of each top chain segment, before lane 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only (interface document, Address map), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "accesses are 32 bits wide and aligned, ADDR[1:0] ignored (interface document, Address map), so the two lowest byte-address bits are not read"
