@@ -81,3 +81,23 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only (interface document, A
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "accesses are 32 bits wide and aligned, ADDR[1:0] ignored (interface document, Address map), so the two lowest byte-address bits are not read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_axi_reset_sync.stage1"]
+reason = "the asynchronous core and AXI resets, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk_rst_n*"]
+to = ["u_lane*.lnk_rst_n"]
+reason = "each link reset goes straight to its lane's pin, where the lane's own reset synchronizer on lnk_clk takes it; the lane's run judges that synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*", "u_lane*.scan_out"]
+to = ["u_lane*.scan_in"]
+reason = "scan chain data into the lanes' first chain stages, link flip-flops on chains 0 to 2: they take it only in mode shift, where scan_clk clocks both sides, and with scan_en at 0 their scan inputs are deselected"
+
