@@ -126,6 +126,15 @@ views, so they are estimates.
      - 0
      - 0
      - 5,442
+   * - ``top_pass2``
+     - top
+     - GDS and sign-off
+     - -119.8
+     - -1,138
+     - -68.6
+     - 0
+     - 0 router markers
+     - 105,267 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,

@@ -199,3 +199,57 @@ limit at SS (worst 690 ps) and one is over its capacitance limit.
 
 The picture of the routed top is ``images/castres_spy_pass2_final.png`` (the
 lanes are drawn as their outlines).
+
+Scan
+----
+
+The scan shift simulation of the final top with the lane's final netlist in
+all eight places (``make -f scripts/scan.mk scan-shift LEVEL=castres_spy
+DB=build/castres_spy/final.odb``) flushed all eight chains through the top and
+the eight lanes: 8,724 stages on chains 0 to 3, 8,716 on chains 4 to 6 and
+8,715 on chain 7, in 1,029 s.
+
+Own checks
+----------
+
+On a copy of the sign-off run's database and parasitics
+(``build/signoff/castres_spy_pass2``, taken once its extraction was written),
+with the lane's fourth-pass run for the lanes, each target of
+``scripts/checks.mk`` run by itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (limit)
+     - Verdict
+   * - ``core_clk`` insertion, flat, SS / TT / FF
+     - 976.9 / 751.3 / 622.2 ps (595)
+     - fail
+   * - ``core_clk`` skew, flat, SS / TT / FF
+     - 268.0 / 226.5 / 199.7 ps (100)
+     - fail
+   * - ``axi_clk`` insertion, flat, SS / TT / FF
+     - 1,008.8 / 773.6 / 641.6 ps (715)
+     - fail at SS and TT
+   * - hold-repair area, every corner and mode
+     - 1.99%, 120.5 of 6,040.4 um2 (10%)
+     - pass
+   * - SLVT share
+     - 2.36%, 1,050 of 44,510 cells (32%)
+     - pass
+   * - flat timing, SS func
+     - setup -131.4 ps, hold -529.1 ps (0)
+     - fail
+   * - idle power at TT
+     - 99.5%, 11.667 of 11.727 mW (15%)
+     - fail
+
+The flat hold figure is not the design's: it is a scan path inside a lane,
+from a lockup latch on ``lnk_clk`` into a ``core_clk`` flip-flop, which the
+lane's own constraints except and which the flat run does not copy (it takes
+only the lane's crossing section). The check needs the lane's scan exceptions
+too. The idle and workload runs differ by 0.5% at the top, so almost none of the
+top's standard-cell power follows arming in this bench. How much of it is the
+clock tree, and which register groups keep their clock when disarmed, is not
+measured yet.

@@ -11,12 +11,14 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 
 ![spy_lane routed, fourth pass](runs/images/spy_lane_pass4_final.png)
 
-The design is **not signed off**. The lane has been taken from RTL to GDS with
-the project's own flow, and its sign-off run on the fourth pass is SIGNOFF
-OPEN with one open check (hold at FF, -0.85 ps on two endpoints; setup is met,
-`runs/lane_pass4.rst`). The top's first pass reached global route with
-no overflow, but its detailed route did not converge, so the top has no GDS
-and no sign-off run yet (`runs/top_pass1.rst`).
+![castres_spy routed, second pass](runs/images/castres_spy_pass2_final.png)
+
+The design is **not signed off**. Both levels have been taken from RTL to GDS
+with the project's own flow. The lane's sign-off run on its fourth pass is
+SIGNOFF OPEN with one open check (hold at FF, -0.85 ps on two endpoints; setup
+is met, `runs/lane_pass4.rst`). The top's second pass routed with no
+violations and has a GDS; it misses setup and hold after extraction, and its
+sign-off run is recorded in `runs/top_pass2.rst`.
 
 The RTL is **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -30,16 +32,16 @@ SRAMs' typical-only views.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +7.8 ps after extraction | -198.6 ps at global route (missed) | lane_pass4, top_pass1 |
-| hold | every corner and mode | -0.85 ps at FF on 2 endpoints, func and shift (missed) | -366.6 ps at global route (missed) | lane_pass4, top_pass1 |
+| core_clk setup | 0.891 ns | +7.8 ps after extraction | -119.8 ps after extraction, 49 endpoints (missed) | lane_pass4, top_pass2 |
+| hold | every corner and mode | -0.85 ps at FF on 2 endpoints, func and shift (missed) | -68.6 ps at FF, 500 endpoints (missed) | lane_pass4, top_pass2 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 | lane_pass4, rtl_freeze |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 3.35% | 1.2% placed | lane_pass4, top_pass1 |
-| skew | 80 ps in a lane, 100 ps flat | core 47.7 ps, lnk 22.6 ps | not measured flat; 231.5 ps in the latency report at global route (missed) | lane_pass4, top_pass1 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 302.6 ps | core 953 ps, axi 1,878 ps at global route (missed) | lane_pass4, top_pass1 |
-| hold-repair area | 8% lane, 10% top | 2.85% at every corner and mode | not measured | lane_pass4 |
-| idle power | at most 15% of full load | 8.4% at TT | not measured | lane_pass4 |
+| SLVT share | at most 32% | 3.35% | 2.36% | lane_pass4, top_pass2 |
+| skew | 80 ps in a lane, 100 ps flat | core 47.7 ps, lnk 22.6 ps | core_clk 268.0 ps flat at SS (missed) | lane_pass4, top_pass2 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 302.6 ps | core 976.9 ps, axi 1,008.8 ps flat at SS (missed) | lane_pass4, top_pass2 |
+| hold-repair area | 8% lane, 10% top | 2.85% at every corner and mode | 1.99% at every corner and mode | lane_pass4, top_pass2 |
+| idle power | at most 15% of full load | 8.4% at TT | 99.5% at TT (missed) | lane_pass4, top_pass2 |
 | static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.278%, VSS 0.284% | not measured | lane_pass4 |
 | DRC, LVS | no error beyond a stock block's | pass | no GDS | lane_pass4 |
 | coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_pass4, bench |
@@ -53,11 +55,25 @@ SRAMs' typical-only views.
   reference-pipeline endpoints, in both modes. The post-route repair stage that
   would mend them is not working yet: its incremental detailed route broke
   down (`runs/lane_pass2.rst`).
-* The top's first clock tree sits far above its insertion targets, and its
-  setup and hold misses follow from it. Its detailed route did not converge
-  (34,434 markers after the first iteration). Most markers sit at the lanes'
-  east edge, where each lane brings 704 pins out on M4 and M6 within 64 um
-  (`runs/top_pass1.rst`).
+* The top's second pass routed with no violations after eight detailed-route
+  iterations, once the lanes' pins moved to M4 (the first pass had stopped
+  with 34,434 markers, most at the lanes' M6 pins). After extraction it misses
+  setup at SS by 119.8 ps and hold at FF by 68.6 ps on 500 endpoints, and 149
+  pins are over the slew limit (`runs/top_pass2.rst`).
+* The top's clock tree sits far above its insertion target (core_clk 931 ps
+  against 595 ps, skew 300 ps at SS): the builder balances the ungated
+  registers against the gated branches with up to twelve delay buffers at the
+  root. Each SRAM's own clock gate is the smallest one and drives the macro's
+  clock pin far over the clock-pin slew limit, and the lanes' branch was
+  balanced on placement estimates. These are the next pass's work.
+* The top's functional repairs load one corner a session, since with both
+  corners loaded axi_clk's latency mixed them and hold read about 300 ps worse
+  than it is.
+* Sign-off's equiv and rtl checks compare the lanes' inputs, and the scan
+  configuration can name only top ports, so the chains' rewiring of lane 0's
+  scan inputs stands as a pending row that starts with 'tool:'. The top's
+  scan shift simulation, which flushes all eight chains through the top and
+  the eight lanes, stands in for it.
 * A post-route repair stage, tried on the lane, broke down in its incremental
   detailed route and was withdrawn (`runs/lane_pass2.rst`).
 * `flow/top_stitch.tcl` repeats the ordering procedures of `flow/stitch.tcl`,
