@@ -253,3 +253,38 @@ too. The idle and workload runs differ by 0.5% at the top, so almost none of the
 top's standard-cell power follows arming in this bench. How much of it is the
 clock tree, and which register groups keep their clock when disarmed, is not
 measured yet.
+
+Sign-off run
+------------
+
+``signoff run signoff/castres_spy.toml -j 8 --record --out
+build/signoff/castres_spy``, started at 10:29 UTC on this pass's final
+database. Two earlier starts were stopped once they had shown faults of the
+configuration: structure failed on the AXI response bit and the low address
+bits that the interface fixes (now listed with their reason), crossings
+lacked schemes for the resets and the scan chains into the lanes (now
+listed; crossings then passed, 5 of 5), and equiv and rtl compare the lanes'
+inputs, where the chains rewire lane 0's scan inputs (the pending rows that
+start with 'tool:'). When this record was written, 48 minutes into the run,
+these checks had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - pass
+     - lock, design, size, structure, bench, coverage, crossings, placement,
+       gatesim, mutants, grid, power, parasitics, corners, lvs
+   * - open (on its pending row)
+     - equiv and rtl (tool rows: u_lane0/scan_in[0..7], 8 of 8,982 macro
+       inputs), electrical (149 pins over the slew limit at SS, 83 at TT, 36
+       at FF; one or two over their capacitance), slack (setup -119.8 ps at
+       SS on 49 of 20,526 endpoints; hold -36.9 / -56.8 / -68.6 ps at SS /
+       TT / FF)
+
+drc, clocks, routing, ir, sdc, constrained, exceptions, macros, levels, goals
+and record had not finished, so the run's verdict is not known to this
+record, and ``runs/signoff.csv`` holds no top figures from it yet. The
+pending list expects clocks and levels to fail as well. ir_split, the own
+check that needs the run's drop figures, has not run on the top.

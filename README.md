@@ -17,8 +17,10 @@ The design is **not signed off**. Both levels have been taken from RTL to GDS
 with the project's own flow. The lane's sign-off run on its fourth pass is
 SIGNOFF OPEN with one open check (hold at FF, -0.85 ps on two endpoints; setup
 is met, `runs/lane_pass4.rst`). The top's second pass routed with no
-violations and has a GDS; it misses setup and hold after extraction, and its
-sign-off run is recorded in `runs/top_pass2.rst`.
+violations and has a GDS; it misses setup and hold after extraction. Its full
+sign-off run had passed 15 checks, with 4 open on their pending rows, when the
+record was written; drc, clocks and nine more had not finished, so its verdict
+is not known (`runs/top_pass2.rst`).
 
 The RTL is **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -42,11 +44,11 @@ SRAMs' typical-only views.
 | insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 302.6 ps | core 976.9 ps, axi 1,008.8 ps flat at SS (missed) | lane_pass4, top_pass2 |
 | hold-repair area | 8% lane, 10% top | 2.85% at every corner and mode | 1.99% at every corner and mode | lane_pass4, top_pass2 |
 | idle power | at most 15% of full load | 8.4% at TT | 99.5% at TT (missed) | lane_pass4, top_pass2 |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.278%, VSS 0.284% | not measured | lane_pass4 |
-| DRC, LVS | no error beyond a stock block's | pass | no GDS | lane_pass4 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.278%, VSS 0.284% | not judged yet | lane_pass4, top_pass2 |
+| DRC, LVS | no error beyond a stock block's | pass | LVS pass; DRC not finished | lane_pass4, top_pass2 |
 | coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.3% | lane_pass4, bench |
 | mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 96.7%, 90.0% | bench |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack open | not run | lane_pass4 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack open | 15 checks pass, 4 open on their rows, 11 not finished when recorded | lane_pass4, top_pass2 |
 
 ## Status
 
