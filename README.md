@@ -71,6 +71,11 @@ SRAMs' typical-only views.
 * The top's functional repairs load one corner a session, since with both
   corners loaded axi_clk's latency mixed them and hold read about 300 ps worse
   than it is.
+* The setup false path into the lanes' `scan_in` that the second pass added
+  also covers chains 0 to 2, which enter the lanes on link flip-flops, and so
+  removes the bound on their crossing from core_clk: sign-off's constrained
+  check fails on it wherever the lane's Liberty is present. It should take
+  only `scan_in[3..7]`; the change reruns the top from its floorplan.
 * Sign-off's equiv and rtl checks compare the lanes' inputs, and the scan
   configuration can name only top ports, so the chains' rewiring of lane 0's
   scan inputs stands as a pending row that starts with 'tool:'. The top's
