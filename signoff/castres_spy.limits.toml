@@ -75,3 +75,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_crossing_cycles"
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 182960.0

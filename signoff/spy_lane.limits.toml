@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_crossing_cycles"
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9092.0
