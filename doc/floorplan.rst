@@ -105,6 +105,13 @@ serves, and each output spy on its own lane's band. The plan's estimate of
 280 x 760 um had room that the derivation does not need, because the top's
 own logic fills only a few percent of the free core.
 
+The top synthesizes to 31,541 cells, about twice the 16,000 that the plan
+estimated (the specification, Levels and units, gives what makes them), and
+all levels together place about 251,000 cells against the planned 216,000.
+The outline does not move with that count. The macros set both edges, and the
+top's placed cells (5,262.7 um2 with the port buffers) still fill only 8% of
+the core that the macros and halos leave free.
+
 Keep-outs are a 1.08 um halo round every macro, hard blockages in the lane
 channels west of the spine (except the clock entry between lanes 3 and 4),
 and 50% partial blockages in the SRAM pin-access channels so that access muxes

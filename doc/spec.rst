@@ -35,6 +35,55 @@ The lane is instantiated with no parameter override, so all eight copies are
 identical. It does not know its own number. The top adds the lane field to
 each record.
 
+Size
+~~~~
+
+The plan estimated 25,000 cells for a lane and 16,000 for the top, 216,000
+for the whole design. Synthesis of the frozen RTL gives these counts, and we
+plan with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Routed
+   * - lane, each
+     - 25,000
+     - 25,318 (7,996 flip-flops)
+     - 26,430
+     - 30,801
+   * - top
+     - 16,000
+     - 31,541 (5,791 flip-flops, 26 macros)
+     - 39,712
+     - 45,324
+   * - whole design
+     - 216,000
+     - 234,085
+     - 251,152
+     - 291,732
+
+The lane came in at its estimate. The top is about twice its estimate
+because of what it registers, not because of padding:
+
+* the lane spine holds 2,474 flip-flops, the pipeline stages of eight record
+  ports, configuration and status between the lanes and the north end;
+* the north end registers every lane's status and record data (1,096
+  flip-flops) for the register file and the record banks;
+* the 18 SRAM wrappers hold about 1,340 flip-flops of AXI and access stages;
+* the readback and record-bank multiplexers, the mismatch merge and the
+  register file decode are most of the 22,700 logic gates, and synthesis adds
+  2,881 buffers.
+
+Placement adds 4,224 port buffers on the west pins and the electrical repair,
+and the clock tree, hold repair and repair at global route add the rest. The
+counts come from the lane's fourth pass and the top's third pass, and the
+figures are the flow's own reports (``synth.txt``, ``placed.txt``,
+``final.txt``). The floorplan document sizes both outlines from them.
+
 Clocks
 ------
 
