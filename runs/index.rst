@@ -168,3 +168,6 @@ Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_pass3.rst``, ``top_pass1.rst``, ``lane_pass4.rst``, ``top_pass2.rst``, ``lane_pass4_eco.rst``, ``top_pass3.rst``, ``top_pass3_extract.rst``, ``rtl_freeze.rst``, ``own_checks.rst``, ``bench.rst`` and ``model_check.rst``. ``signoff.csv``
 holds the figures of the latest sign-off run of each level, as ``signoff run
 --record`` writes them.
+
+The third pass's idle power is split by kind of cell and register group in
+"Idle power of the top by group".

@@ -267,6 +267,17 @@ check-idle-power-lane check-idle-power-top: check-idle-power-%: $(POWER_DIR)/%/i
 	$(call own_check,power_$*,$(POWER_RUNS) $(power_$*) $(STA_RUN) scripts/idle_power.tcl); \
 	exit $$failed
 
+# The top's idle and workload power by kind of cell and register group, on the check's inputs. It measures and
+# judges nothing, so it is not one of the own checks.
+POWER_GROUPS_LOG = $(OWN_DIR)/power_groups_top.log
+.PHONY: idle-power-groups-top
+idle-power-groups-top: $(POWER_DIR)/top/idle.saif $(POWER_DIR)/top/workload.saif $(power_inputs_top)
+	@mkdir -p $(OWN_DIR)
+	env THREADS=$(OWN_THREADS) $(POWER_RUNS) $(power_top) HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' \
+	    $(STA_RUN) scripts/idle_power_groups.tcl > $(POWER_GROUPS_LOG) 2>&1 \
+	    || { grep ^Error $(POWER_GROUPS_LOG) || tail -3 $(POWER_GROUPS_LOG); exit 1; }
+	@sed -n '/^activity /,$$p' $(POWER_GROUPS_LOG)
+
 # ALL
 # The lane's checks need only its own sign-off run, so they can run while the top is still being built.
 OWN_CHECKS_LANE = check-clocks-lane check-hold-lane check-vt-lane check-ir-lane check-idle-power-lane
