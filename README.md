@@ -134,7 +134,8 @@ make test
 ```
 
 runs the reference-model tests, the four-state Icarus check, `signoff run
---only lock,design,bench,coverage,mutants` on both levels, the lane flow
+--only lock,design,bench,coverage,mutants` on both levels, every bench run
+again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make test`.
@@ -144,7 +145,7 @@ on the lane's stitched database and the top's synthesized netlist. CI runs
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL: `common/` wrappers, `lane/` the lane partition, `top/` the top |
-| `tb/` | top-level testbench and the SRAM simulation models |
+| `tb/` | top-level testbench, the gated-clock watch and the SRAM simulation models |
 | `model/` | bit-exact reference model and the vector generator |
 | `formal/` | Murphi models of the alignment buffer (`make model`) |
 | `constraints/` | SDC by level and mode |
