@@ -20,9 +20,15 @@ test-python:
 test-xcheck:
 	scripts/xcheck_icarus.sh
 
-test-function:
+# The parts are independent, so CI runs them side by side (make -j).
+.PHONY: test-function-top test-function-lane
+test-function: test-function-top test-function-lane
+
+test-function-top:
 	$(SIGNOFF) run signoff/castres_spy.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/castres_spy.function
+
+test-function-lane:
 	$(SIGNOFF) run signoff/spy_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/spy_lane.function
 

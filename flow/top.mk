@@ -102,7 +102,8 @@ $(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl flow/top_names.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
-$(TOP_DIR)/stamps/eco.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/extract.tcl flow/top_eco.tcl $(TOP_FINISH_COMMON) FORCE
+$(TOP_DIR)/stamps/eco.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/extract.tcl flow/top_eco.tcl flow/top_eco_list.tcl \
+		flow/top_eco_patch.tcl flow/top_eco_settings.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/final.hash: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/final.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
@@ -125,11 +126,19 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/routed.hash
 	$(call top_stage,routed,env $(TOP_ENV) $(OPENROAD) flow/route.tcl)
 	$(call top_stage,names,env $(TOP_ENV) $(OPENROAD) flow/top_names.tcl)
 	@cat $(TOP_DIR)/reports/routed.txt
-# Post-route threshold swaps at the slow corner, with no routing (flow/top_eco.tcl), on the routed wires'
-# extraction, made in a session of its own (flow/extract.tcl).
+# POST-ROUTE STAGES
+# Threshold swaps at the slow corner, with no routing (flow/top_eco.tcl), on the routed wires' extraction, made in a
+# session of its own (flow/extract.tcl). Then the patch (flow/top_eco_patch.tcl): clock leaves, slew repair and
+# hold chains from single-corner lists (flow/top_eco_list.tcl), legalized, and routed again on the kept guides.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco.hash
 	$(call top_stage,eco_rc,env $(TOP_ENV) EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
-	$(call top_stage,eco,env $(TOP_ENV) $(OPENROAD) flow/top_eco.tcl)
+	$(call top_stage,eco_swap,env $(TOP_ENV) $(OPENROAD) flow/top_eco.tcl)
+	@cat $(TOP_DIR)/reports/eco_swap.txt
+	$(call top_stage,eco_clock_slew,env $(TOP_ENV) ECO_LIST=clock_slew $(OPENROAD) flow/top_eco_list.tcl)
+	$(call top_stage,eco_hold_func,env $(TOP_ENV) ECO_LIST=hold_func $(OPENROAD) flow/top_eco_list.tcl)
+	$(call top_stage,eco_hold_shift,env $(TOP_ENV) ECO_LIST=hold_shift $(OPENROAD) flow/top_eco_list.tcl)
+	$(call top_stage,eco_setup,env $(TOP_ENV) ECO_LIST=setup $(OPENROAD) flow/top_eco_list.tcl)
+	$(call top_stage,eco,env $(TOP_ENV) $(OPENROAD) flow/top_eco_patch.tcl)
 	@cat $(TOP_DIR)/reports/eco.txt
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.hash
 	$(call top_stage,final,env $(TOP_ENV) $(OPENROAD) flow/final.tcl)
@@ -180,34 +189,3 @@ top-finish: top-final top-gds top-timing
 
 $(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.odb flow/picture.py
 	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
-
-# POST-ROUTE BUFFER PATCH, TRIAL
-# A buffer patch for the slew and hold misses that the threshold swaps leave (flow/top_eco_patch.tcl), from
-# single-corner endpoint lists (flow/top_eco_list.tcl), tried on a copy of the swapped top in a folder of its own,
-# then filled, extracted and timed at every corner and mode there. It does not feed the top's GDS or sign-off.
-TOP_PATCH_DIR := build/castres_spy_patch
-TOP_PATCH_ENV = $(subst BUILD_DIR=$(TOP_DIR),BUILD_DIR=$(TOP_PATCH_DIR),$(TOP_ENV))
-define top_patch_stage
-	@echo "castres_spy patch trial: $(1)"
-	@/usr/bin/time -f "%e" -o $(TOP_PATCH_DIR)/reports/$(1).seconds $(2) > $(TOP_PATCH_DIR)/logs/$(1).log 2>&1 \
-		|| { tail -20 $(TOP_PATCH_DIR)/logs/$(1).log; exit 1; }
-endef
-.PHONY: top-patch-trial
-top-patch-trial: $(TOP_DIR)/eco.odb
-	rm -rf $(TOP_PATCH_DIR)
-	mkdir -p $(TOP_PATCH_DIR)/reports $(TOP_PATCH_DIR)/logs
-	cp $(TOP_DIR)/eco.odb $(TOP_PATCH_DIR)/eco_swapped.odb
-	cp $(TOP_DIR)/routed.spef $(TOP_PATCH_DIR)/routed.spef
-	$(call top_patch_stage,eco_hold_func,env $(TOP_PATCH_ENV) ECO_LIST=hold_func $(OPENROAD) flow/top_eco_list.tcl)
-	$(call top_patch_stage,eco_hold_shift,env $(TOP_PATCH_ENV) ECO_LIST=hold_shift $(OPENROAD) flow/top_eco_list.tcl)
-	$(call top_patch_stage,eco_setup,env $(TOP_PATCH_ENV) ECO_LIST=setup $(OPENROAD) flow/top_eco_list.tcl)
-	$(call top_patch_stage,eco,env $(TOP_PATCH_ENV) $(OPENROAD) flow/top_eco_patch.tcl)
-	@cat $(TOP_PATCH_DIR)/reports/eco.txt
-	$(call top_patch_stage,final,env $(TOP_PATCH_ENV) $(OPENROAD) flow/final.tcl)
-	@cat $(TOP_PATCH_DIR)/reports/final.txt
-	@echo "castres_spy patch trial: timing at every corner and mode"
-	@pids=""; for mode in func shift; do for corner in SS TT FF; do \
-		env $(TOP_PATCH_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \
-		    > $(TOP_PATCH_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; done; done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
-	@cat $(TOP_PATCH_DIR)/reports/timing_*.txt

@@ -4,9 +4,8 @@
 # and pins and differs only in its implant, so no wire moves and the router does not run. Every change is checked
 # to be such a swap.
 #
-# Hold and the slew that a flavour cannot mend are left to the stages before routing. A buffer patch after routing
-# is a trial for now (make top-patch-trial, flow/top_eco_patch.tcl): its incremental detailed route stopped on a
-# pin without an access point.
+# Hold, clock-pin slew and the slew that a flavour cannot mend are left to the patch that follows
+# (flow/top_eco_patch.tcl), which reads this stage's database, eco_swapped.
 source flow/finish.tcl
 source flow/checks.tcl
 load_corners {ss}
@@ -112,7 +111,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength [dict keys $old_masters]] != [llength [$block getInsts]]} { error "eco: cells were removed" }
 
-report_finish eco [concat $before [list \
+report_finish eco_swap [concat $before [list \
     [format "slew_violations    %d" [violations max_slew]] \
     "swaps              $swaps ($setup_swaps for setup in $rounds rounds, $slew_swaps for slew)"]]
-write_stage eco
+write_stage eco_swapped

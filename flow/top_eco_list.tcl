@@ -1,11 +1,16 @@
 # ENDPOINT LISTS FOR THE TOP'S POST-ROUTE PATCH, ONE CORNER AND MODE A SESSION
 # One corner alone, so that axi_clk's latency is that corner's (top_settings_finish.tcl, TIMING REPAIR), on the
 # routed wires' own extraction (flow/extract.tcl). ECO_LIST names the list:
-#   hold_func, hold_shift  at FF, every endpoint whose hold slack is under eco_hold_select_ps, as 'pin slack_ps',
-#                          in reports/eco_hold_func.txt and reports/eco_hold_shift.txt;
-#   setup                  at SS in mode func, the setup slack of every pin on those two lists, in
-#                          reports/eco_setup.txt ('pin slack_ps', or 'pin none' where no path is constrained).
-# The patch session (flow/top_eco_patch.tcl) reads all three.
+#   hold_func, hold_shift  at FF, every endpoint whose hold slack is under eco_hold_select_ps (more by
+#                          eco_clock_leaf_hold_ps on a register on the clock slew list), as 'pin slack_ps', in
+#                          reports/eco_hold_func.txt and reports/eco_hold_shift.txt;
+#   setup                  at SS in mode func, the setup slack of every pin on those two lists, and of the paths
+#                          launched from each clock pin on the clock slew list, in reports/eco_setup.txt
+#                          ('pin slack_ps', or 'pin none' where no path is constrained);
+#   clock_slew             at TT in mode func, the corner of sign-off's clock-pin slew limit, every register clock
+#                          pin whose slew is over eco_clock_slew_select_ps, as 'pin slew_ps', in
+#                          reports/eco_clock_slew.txt.
+# The clock slew list comes first. The patch session (flow/top_eco_patch.tcl) reads all four.
 source flow/finish.tcl
 source flow/checks.tcl
 source flow/top_eco_settings.tcl
@@ -14,7 +19,8 @@ switch -- $list {
     hold_func { set corner ff; set mode func }
     hold_shift { set corner ff; set mode shift }
     setup { set corner ss; set mode func }
-    default { error "ECO_LIST is '$list', not hold_func, hold_shift or setup" }
+    clock_slew { set corner tt; set mode func }
+    default { error "ECO_LIST is '$list', not hold_func, hold_shift, setup or clock_slew" }
 }
 load_corners [list $corner]
 if {[llength [sta::scenes]] != 1} { error "[llength [sta::scenes]] scenes loaded, not $corner alone" }
@@ -32,7 +38,22 @@ if {$mode eq "func"} {
 }
 read_spef $out/routed.spef
 
-if {$list eq "setup"} {
+if {$list eq "clock_slew"} {
+    set lines {}
+    set checked 0
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+        if {[llength [get_property $pin clocks]] == 0} continue
+        incr checked
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $eco_clock_slew_select_ps} { lappend lines [format "%s %.2f" [get_full_name $pin] $slew] }
+    }
+    if {$checked == 0} { error "clock slew list: no register clock pin with a clock" }
+    set channel [open $out/reports/eco_clock_slew.txt w]
+    puts $channel "# func at TT: [llength $lines] of $checked register clock pins over $eco_clock_slew_select_ps ps of slew"
+    if {[llength $lines]} { puts $channel [join $lines \n] }
+    close $channel
+    puts "eco clock_slew list: [llength $lines] of $checked pins"
+} elseif {$list eq "setup"} {
     set pins {}
     foreach file [list $out/reports/eco_hold_func.txt $out/reports/eco_hold_shift.txt] {
         if {![file exists $file]} { error "no $file: the hold lists come first" }
@@ -43,6 +64,21 @@ if {$list eq "setup"} {
         }
     }
     set lines {}
+    # A register on the clock slew list launches later behind its new leaf, so its launch slack is listed too.
+    set leaf_file $out/reports/eco_clock_slew.txt
+    if {![file exists $leaf_file]} { error "no $leaf_file: the clock slew list comes first" }
+    foreach line [split [read [open $leaf_file]] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set name [lindex $line 0]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "setup list: no clock pin $name" }
+        set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            lappend lines "$name none"
+        } else {
+            lappend lines [format "%s %.2f" $name [get_property [lindex $paths 0] slack]]
+        }
+    }
     foreach name $pins {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} { set pin [get_ports -quiet $name] }
@@ -55,19 +91,30 @@ if {$list eq "setup"} {
         }
     }
     set channel [open $out/reports/eco_setup.txt w]
-    puts $channel "# func at SS: setup slack of the [llength $pins] endpoints on the hold lists"
+    puts $channel "# func at SS: setup slack of the [llength $pins] endpoints on the hold lists and from the clock slew list's pins"
     if {[llength $lines]} { puts $channel [join $lines \n] }
     close $channel
     puts "eco setup list: [llength $lines] endpoints"
 } else {
+    # The registers that the patch gives a clock leaf of their own are clocked later by the leaf's delay, so their
+    # endpoints are taken up to that much more slack.
+    set leaf_file $out/reports/eco_clock_slew.txt
+    if {![file exists $leaf_file]} { error "no $leaf_file: the clock slew list comes first" }
+    set leaf_cells {}
+    foreach line [split [read [open $leaf_file]] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend leaf_cells [regsub {/[^/]+$} [lindex $line 0] {}]
+    }
     set lines {}
     set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $eco_hold_select_ps]
+        -slack_max [expr {$eco_hold_select_ps + $eco_clock_leaf_hold_ps}]]
     foreach path $paths {
         set pin [get_property $path endpoint]
         set slack [get_property $path slack]
         if {$slack eq "" || ![string is double $slack]} { error "no slack on the hold path to [get_full_name $pin]" }
-        lappend lines [format "%s %.2f" [get_full_name $pin] $slack]
+        set name [get_full_name $pin]
+        if {$slack >= $eco_hold_select_ps && [regsub {/[^/]+$} $name {}] ni $leaf_cells} continue
+        lappend lines [format "%s %.2f" $name $slack]
     }
     set count [llength $lines]
     set worst [scene_slack ff min]

@@ -1,11 +1,14 @@
-# POST-ROUTE BUFFER PATCH OF THE TOP
+# POST-ROUTE PATCH OF THE TOP
 # On the swapped top (flow/top_eco.tcl), with the routed wires' own extraction (flow/extract.tcl):
+#   CLOCK   a leaf buffer beside the register clock pins on the clock-slew list (flow/top_eco_list.tcl), one for each
+#           clock net that they share, for the sinks that stand far from their leaf (the third pass: 34 pins over
+#           sign-off's 60 ps at TT, the reset synchronizers at the die's north-west corner);
 #   SLEW    repair_design at the slow and fast corners mends the nets over the slew, capacitance and fanout limits
 #           that a threshold swap could not (the third pass: 44 pins at SS and 58 at FF over 320 ps);
 #   HOLD    a chain of hold cells ahead of each endpoint on the fast corner's hold lists (flow/top_eco_list.tcl),
 #           as long as the chain's delay at SS leaves the endpoint's setup slack there.
-# Only the new and changed cells move when the placement is legalized, and only the nets whose pins changed or moved
-# lose their wires; the global and detailed routers then route those incrementally. Clock nets are not touched.
+# Only the new and changed cells move when the placement is legalized. Global routing is incremental: the nets whose
+# pins changed or moved are routed again and every other net keeps its guides.
 #
 # Both corners are loaded here for repair_design, which judges slew, capacitance and fanout and no clock latency.
 # Hold and setup slack are not judged in this session: with both corners loaded axi_clk's latency mixes them
@@ -23,6 +26,7 @@ read_spef $out/routed.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set_thread_count $thread_count
 
 # Each signal net's pins, with their cells' masters, places and orientations: a net whose entry changes is routed
 # again.
@@ -50,14 +54,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
-# SLEW
-tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set slew_before [regexp -all -line {\(VIOLATED\)} $text]
-repair_design
-tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set slew_after [regexp -all -line {\(VIOLATED\)} $text]
-
-# HOLD
+# LISTS
 proc read_list {file} {
     if {![file exists $file]} { error "no $file" }
     set result [dict create]
@@ -72,6 +69,60 @@ proc read_list {file} {
     }
     return $result
 }
+
+# CLOCK LEAVES
+# The listed clock pins are grouped by the net that clocks them, and each group gets a leaf buffer at its pins'
+# centre, so that the long wire ends on one buffer input and the pins see the buffer's slew. The buffer adds its
+# delay to those registers' clock, which the hold chains below allow for (eco_clock_leaf_hold_ps).
+set clock_groups [dict create]
+set launch_slack [read_list $out/reports/eco_setup.txt]
+set clock_skipped 0
+dict for {name slew} [read_list $out/reports/eco_clock_slew.txt] {
+    if {![dict exists $launch_slack $name]} { error "no launch slack for $name" }
+    set slack [dict get $launch_slack $name]
+    if {$slack ne "none" && $slack < $eco_clock_leaf_setup_keep_ps} {
+        incr clock_skipped
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "clock leaves: no pin $name" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { error "clock leaves: $name has no net" }
+    dict lappend clock_groups [get_full_name $net] $pin
+}
+set clock_leaves 0
+set clock_leaf_insts {}
+set clock_leaf_lines {}
+dict for {net_name pins} $clock_groups {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+        if {$inst eq "NULL"} { error "clock leaves: no instance for [get_full_name $pin]" }
+        lappend clock_leaf_insts [get_full_name [get_cells -of_objects $pin]]
+        set box [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set x [expr {$xs / [llength $pins]}]
+    set y [expr {$ys / [llength $pins]}]
+    incr clock_leaves
+    insert_buffer -buffer_cell $eco_clock_leaf_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock_leaf_$clock_leaves -net_name eco_clock_leaf_net_$clock_leaves
+    foreach net [$block getNets] {
+        if {[string match eco_clock_leaf_net_$clock_leaves* [$net getName]]} { $net setSigType CLOCK }
+    }
+    lappend clock_leaf_lines [format "clock_leaf %s pins %d at %.1f %.1f" $net_name [llength $pins] $x $y]
+}
+
+# SLEW
+tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set slew_before [regexp -all -line {\(VIOLATED\)} $text]
+repair_design
+tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set slew_after [regexp -all -line {\(VIOLATED\)} $text]
+
+# HOLD
 set hold [dict merge [read_list $out/reports/eco_hold_shift.txt] {}]
 dict for {pin slack} [read_list $out/reports/eco_hold_func.txt] {
     if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} { dict set hold $pin $slack }
@@ -85,7 +136,13 @@ set serial 0
 dict for {name slack} $hold {
     if {![dict exists $setup $name]} { error "no setup slack for $name" }
     set setup_slack [dict get $setup $name]
-    set need [expr {int(ceil(($eco_hold_target_ps - $slack) / double($eco_hold_cell_ff_ps)))}]
+    set target $eco_hold_target_ps
+    if {[regsub {/[^/]+$} $name {}] in $clock_leaf_insts} {
+        set target [expr {$target + $eco_clock_leaf_hold_ps}]
+    } elseif {$slack >= $eco_hold_select_ps} {
+        continue
+    }
+    set need [expr {int(ceil(($target - $slack) / double($eco_hold_cell_ff_ps)))}]
     set need [expr {min($need, $eco_hold_max_cells)}]
     if {$setup_slack eq "none"} {
         set room $need
@@ -139,13 +196,20 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # WIRES
+# Global routing is incremental: the nets whose pins changed or moved are routed again, and every other net keeps
+# its guides. The detailed router then routes every net on those guides, not only the changed ones. In the trial
+# of a detailed route on the changed nets alone (the third pass), the router met 4,197 violations after its first
+# iteration, 859 in its second, and then stopped with DRT-1231 on north_status[253]$_DFF_P_/SE: a pin on a net
+# that the patch had not touched, 15.3 um from the nearest new or moved cell (scratch legalization of the same
+# patch). That pin had an access point when the whole top was routed, and a pin-access check before the trial's
+# route found every pin accessible. The likeliest cause, not traced in the router's source: in an incremental run
+# the router works out access for the pins of the nets that it routes, and when it rips up an untouched neighbour
+# to clear a violation, that net's pins have none. With every net's wires taken off, every pin takes part from the
+# start, as in the stage that routed the top, and the guides keep the routes close to that stage's.
 set pins_after [net_pins]
 set rerouted 0
 dict for {name items} $pins_after {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "no net $name" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
 set removed 0
@@ -154,6 +218,15 @@ dict for {name items} $pins_before {
 }
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 global_connect
+# The wires go after the global router has ended, so that the untouched nets keep their guides.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
 
 # DETAILED ROUTE
 set drc_report $out/reports/eco_drc.rpt
@@ -173,11 +246,13 @@ set lines [list \
     "hold_endpoints     [dict size $hold]" \
     "hold_cells         $hold_cells ($hold_short endpoints short of the target, setup bound)" \
     "new_cells          $new_cells" \
-    "nets_rerouted      $rerouted ($removed removed)" \
+    "clock_leaves       $clock_leaves ($clock_skipped listed pins left, short of launch slack)" \
+    "nets_changed       $rerouted ($removed removed), routed again globally" \
+    "nets_unwired       $unwired, all routed again in detail on their guides" \
     "router_violations  $violations" \
     "antenna_nets       $antenna_nets"]
 set channel [open $out/reports/eco.txt w]
-puts $channel [join [concat $lines $hold_lines] \n]
+puts $channel [join [concat $lines $clock_leaf_lines $hold_lines] \n]
 close $channel
 puts [join $lines \n]
 write_stage eco
