@@ -50,10 +50,19 @@ FLAT_func = HOLD_LOW="scan_en test_mode" LANE_SDC=constraints/spy_lane.func.sdc 
 	LANE_SECTION="CLOCK DOMAIN CROSSINGS"
 FLAT_shift =
 
-# Runs one check into its log, shows its figures and notes a failure. $(1) is the log's name, $(2) the command.
+# The top from its database on the lane views, and the flat hierarchy from the netlists. $(1) is the corner, $(2)
+# the mode.
+top_load = CORNER=$(1) MODE=$(2) DESIGN_DB=$(TOP_DB) MACRO_LIBS="$(SRAM_LIBS) $(LANE_LIB)" \
+	SDC=constraints/castres_spy.$(2).sdc PARASITICS="$(subst CORNER,$(1),$(TOP_PARASITICS))"
+flat_load = CORNER=$(1) MODE=$(2) $(FLAT) $(FLAT_$(2)) SDC=constraints/castres_spy.$(2).sdc \
+	PARASITICS="$(subst CORNER,$(1),$(FLAT_PARASITICS))"
+
+# Runs one check into its log, shows its figures and notes a failure. $(1) is the log's name, $(2) the command,
+# $(3) the pattern of the lines to show if they are not the verdicts.
+OWN_CHECK_LINES = ' (PASS|FAIL)|^Error|no set_max_transition'
 define own_check
 	env THREADS=$(OWN_THREADS) $(2) > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -E ' (PASS|FAIL)|^Error|no set_max_transition' $(OWN_DIR)/$(1).log; \
+	grep -E $(or $(3),$(OWN_CHECK_LINES)) $(OWN_DIR)/$(1).log; \
 	if [ $$status -ne 0 ]; then echo "$(1): FAIL (exit $$status), see $(OWN_DIR)/$(1).log"; failed=1; fi
 endef
 
@@ -84,8 +93,7 @@ check-clocks-lane:
 check-clocks-flat:
 	@mkdir -p $(OWN_DIR); failed=0; \
 	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(call own_check,clocks_flat_$(corner)_$(mode), \
-	    CORNER=$(corner) MODE=$(mode) $(FLAT) $(FLAT_$(mode)) SDC=constraints/castres_spy.$(mode).sdc \
-	    PARASITICS="$(subst CORNER,$(corner),$(FLAT_PARASITICS))" \
+	    $(call flat_load,$(corner),$(mode)) \
 	    INSERTION_LIMITS="$(if $(filter func,$(mode)),$(FLAT_INSERTION))" \
 	    SKEW_LIMITS="$(if $(filter func,$(mode)),$(FLAT_SKEW))" \
 	    WORK_DIR=$(OWN_DIR) $(STA_RUN) scripts/clock_tree_report.tcl);)) \
@@ -108,9 +116,7 @@ check-hold-lane:
 check-hold-top:
 	@mkdir -p $(OWN_DIR); failed=0; \
 	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(call own_check,hold_top_$(corner)_$(mode), \
-	    CORNER=$(corner) MODE=$(mode) DESIGN_DB=$(TOP_DB) MACRO_LIBS="$(SRAM_LIBS) $(LANE_LIB)" \
-	    SDC=constraints/castres_spy.$(mode).sdc PARASITICS="$(subst CORNER,$(corner),$(TOP_PARASITICS))" \
-	    HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_LIMIT_PCT=$(TOP_HOLD_PCT) \
+	    $(call top_load,$(corner),$(mode)) HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' HOLD_LIMIT_PCT=$(TOP_HOLD_PCT) \
 	    $(OPENROAD_RUN) scripts/hold_repair_area.tcl);)) \
 	exit $$failed
 
@@ -148,8 +154,25 @@ check-ir:
 check-flat:
 	@mkdir -p $(OWN_DIR); failed=0; \
 	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(call own_check,flat_$(corner)_$(mode), \
-	    CORNER=$(corner) MODE=$(mode) $(FLAT) $(FLAT_$(mode)) SDC=constraints/castres_spy.$(mode).sdc \
-	    PARASITICS="$(subst CORNER,$(corner),$(FLAT_PARASITICS))" $(STA_RUN) scripts/flat_timing.tcl);)) \
+	    $(call flat_load,$(corner),$(mode)) $(STA_RUN) scripts/flat_timing.tcl);)) \
+	exit $$failed
+
+# HOLD CLASSES
+# A measurement, not an own check: the worst hold slack and the violating endpoints of each class, at the top on
+# the lane views and in the flat hierarchy for the lanes' scan crossings, in one session at a time. Both read the
+# Liberty copies of the top's sign-off run, without which mode shift leaves the gated registers untimed.
+HOLD_CLASSES_DIR ?= build/hold_classes
+TOP_LIBERTY_COPIES ?= $(TOP_OUT)/liberty
+HOLD_CLASS_LINES = '^hold_class|^Error'
+.PHONY: hold-classes
+hold-classes: OWN_DIR = $(HOLD_CLASSES_DIR)
+hold-classes:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(foreach corner,$(CORNERS),$(foreach mode,$(MODES), \
+	    $(call own_check,top_$(corner)_$(mode),$(call top_load,$(corner),$(mode)) \
+	        LIBERTY_COPIES=$(TOP_LIBERTY_COPIES) $(OPENROAD_RUN) scripts/hold_classes.tcl,$(HOLD_CLASS_LINES)); \
+	    $(call own_check,flat_$(corner)_$(mode),$(call flat_load,$(corner),$(mode)) \
+	        LIBERTY_COPIES=$(TOP_LIBERTY_COPIES) $(STA_RUN) scripts/hold_classes.tcl,$(HOLD_CLASS_LINES));)) \
 	exit $$failed
 
 # IDLE POWER

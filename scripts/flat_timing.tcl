@@ -1,13 +1,10 @@
 source scripts/read_design.tcl
+source scripts/link_check.tcl
 set where "[string toupper $corner] $mode"
 
 # LINK
 # A cell that no netlist or Liberty defines would leave its paths untimed.
-set unlinked {}
-foreach inst [get_cells -hierarchical *] {
-    if {[$inst is_leaf] && [$inst liberty_cell] eq "NULL"} { lappend unlinked [get_full_name $inst] }
-}
-if {[llength $unlinked]} { error "[llength $unlinked] cells have no Liberty, among them [lrange $unlinked 0 4]" }
+check_link
 
 # SLACK
 set failures 0

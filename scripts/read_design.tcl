@@ -7,7 +7,21 @@ sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}
 # Macro views may name the corner as CORNER (spy_lane_CORNER.lib).
 if {![dict exists $corner_libs $corner]} { error "no Liberty for corner $corner" }
 if {[info commands suppress_message] ne ""} { source $platform_dir/liberty_suppressions.tcl }
-foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in mode shift the gated registers would be left
+# untimed. Sign-off reads copies of the kit's files without the condition on the gate's clock arc, kept under its run's
+# liberty folder by their full paths. LIBERTY_COPIES names that folder, and each file with a copy there is read from it.
+set copies [expr {[info exists ::env(LIBERTY_COPIES)] ? $::env(LIBERTY_COPIES) : ""}]
+set copied 0
+foreach lib [dict get $corner_libs $corner] {
+    if {$copies ne "" && [file exists $copies$lib]} {
+        set lib $copies$lib
+        incr copied
+    }
+    read_liberty $lib
+}
+if {$copies ne "" && !$copied} { error "no Liberty copies under $copies" }
+
 set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : {}}]
 foreach lib $macro_libs {
     set lib [string map [list CORNER [string toupper $corner]] $lib]
