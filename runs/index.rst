@@ -171,3 +171,5 @@ holds the figures of the latest sign-off run of each level, as ``signoff run
 
 The third pass's idle power is split by kind of cell and register group in
 "Idle power of the top by group".
+Its hold endpoints are split by class at every corner and mode in "Hold slack
+by class, third pass of the top".
