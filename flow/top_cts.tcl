@@ -6,6 +6,66 @@ read_functional
 set_layers
 set block [ord::get_db_block]
 
+# RESET SYNCHRONIZERS
+# The placer leaves the reset synchronizers by their ports at the die's north-west corner, where the tree builder,
+# which balances its branches by sink count, hung them from a leaf 400 um away (the third pass: the core
+# synchronizer's first stage clocked 267 ps after its launching flop at FF, and 168.6 ps of clock-pin slew at TT).
+# Each chain moves to the centre of the pins that its reset register drives, through buffers, and is legalized
+# there among the leaves that serve that logic. Their inputs are asynchronous and bounded by set_max_delay.
+set dbu [$block getDbUnitsPerMicron]
+proc driven_pins {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+set sync_moves {}
+foreach group $reset_sync_groups {
+    set members {}
+    foreach pattern $group {
+        set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+        if {[llength $matched] == 0} { error "no instance matches $pattern" }
+        foreach name $matched { lappend members [$block findInst $name] }
+    }
+    set register [$block findInst [lindex $matched end]]
+    set output [$register findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { error "[$register getName] has no driven QN" }
+    set pins [driven_pins [$output getNet]]
+    if {[llength $pins] == 0} { error "[$register getName] drives nothing" }
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set x [expr {round($xs / [llength $pins])}]
+    set y [expr {round($ys / [llength $pins])}]
+    foreach inst $members {
+        lassign [$inst getLocation] old_x old_y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend sync_moves [format "%s from %.1f %.1f to %.1f %.1f" [$inst getName] \
+            [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+detailed_placement
+check_placement -verbose
+
 # CLOCK GATES
 # Every gate takes the tree's gate cell. The SRAMs' own gates were left at ICGx1 in the second pass, which drove the
 # macros' clock pins with 233 to 311 ps of slew at SS, far over the clock-pin slew limit at TT (60 ps).
@@ -206,12 +266,98 @@ proc branch_pins {gate} {
 # delay in front of the first. The divider gate is judged on all axi_clk registers, those behind its own gates
 # too: in the trial, the divider padded to its own registers' mean left the registers behind its gates up to
 # 300 ps later (the builder's copy of the gate, merged back above, carries its far branch).
-set axi_pins [get_pins -of_objects [all_registers -edge_triggered -clock axi_clk] -filter "is_clock"]
 set gates {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     lappend gates [list $gate [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]]
 }
+set axi_pins [get_pins -of_objects [all_registers -edge_triggered -clock axi_clk] -filter "is_clock"]
+
+# LATE GATED BRANCHES
+# A gate hung from a leaf adds its own tree below the leaf's depth, and the registers behind three gates came out
+# 80 to 150 ps after the registers' mean at SS (trial on the third pass's placement). Each such gate is taken off
+# its leaf and fed from a buffer higher in the same tree, the nearest one that arrives early by about as much as
+# the gate's registers are late.
+proc tree_root {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver NULL
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [$net getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set late_lines {}
+foreach entry [lsort -real -index 1 $gates] {
+    set gate [lindex $entry 0]
+    if {[$gate getName] eq $divider_gate_instance} continue
+    set pins [branch_pins $gate]
+    if {[llength $pins] == 0} continue
+    set clock_pin [$gate findITerm CLK]
+    set root [tree_root $clock_pin]
+    # A gate behind the divider is judged against the other axi_clk registers, which the divider's own delay
+    # brings to the registers' mean below.
+    if {$root eq [$core_net getName]} {
+        set reference $register_arrival
+    } else {
+        set others {}
+        foreach pin $axi_pins { if {$pin ni $pins} { lappend others $pin } }
+        if {[llength $others] == 0} continue
+        set reference [mean_arrival $others]
+    }
+    set late [expr {[mean_arrival $pins] - $reference}]
+    if {$late < $lane_delay_step_ps} continue
+    set target [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $late}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best NULL
+    set best_cost 1e9
+    # The root net itself is a candidate where a clock gate drives it.
+    set root_net [$block findNet $root]
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set best [$iterm getInst]
+        set best_cost [expr {abs($target - $arrival) + $late_gate_ps_per_um * $distance}]
+        set best_distance $distance
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+        if {![string match *_$root $name]} continue
+        set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+        if {$arrival eq "" || $arrival > $target} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set cost [expr {($target - $arrival) + $late_gate_ps_per_um * $distance}]
+        if {$cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        lappend late_lines [format "late_gate          %s %.1f ps late, no earlier buffer on %s" [$gate getName] $late $root]
+        continue
+    }
+    set old_net [[$clock_pin getNet] getName]
+    set feed [expr {[string match ICG* [[$best getMaster] getName]] ? [[$best findITerm GCLK] getNet] : [[$best findITerm Y] getNet]}]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    estimate_parasitics -placement
+    lappend late_lines [format "late_gate          %s %.1f ps late, from %s to %s (%.0f um), now %.1f ps" \
+        [$gate getName] $late $old_net [$feed getName] $best_distance \
+        [expr {[mean_arrival $pins] - $register_arrival}]]
+}
+if {[llength $late_lines]} {
+    repair_clock_nets
+    estimate_parasitics -placement
+}
+set register_arrival [mean_arrival $register_pins]
+
 set gate_delays 0
 foreach entry [lsort -real -index 1 $gates] {
     set gate [lindex $entry 0]
@@ -324,7 +470,8 @@ report_finish cts_tree [list \
     "divider_clones     $divider_clones (merged back)" \
     "divider_feed       port net ($removed_buffers buffers left without load removed)" \
     [format "axi_spread         %.1f to %.1f ps" [min_arrival $axi_pins] [max_arrival $axi_pins]] \
-    [format "axi_arrival        %.1f ps (mean)" $axi_arrival]]
+    [format "axi_arrival        %.1f ps (mean)" $axi_arrival] \
+    {*}[lmap line $sync_moves {string cat "sync_moved         " $line}] {*}$late_lines]
 
 # REPAIR
 # The divider gate is marked again after the electrical repair, which may buffer its enable.

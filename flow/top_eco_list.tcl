@@ -41,7 +41,10 @@ read_spef $out/routed.spef
 if {$list eq "clock_slew"} {
     set lines {}
     set checked 0
+    # Standard-cell registers only. A leaf in front of a lane's or an SRAM's clock pin would shift it against the
+    # branch that balances it.
     foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+        if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         if {[llength [get_property $pin clocks]] == 0} continue
         incr checked
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

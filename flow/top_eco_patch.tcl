@@ -164,11 +164,14 @@ dict for {name slack} $hold {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     } else {
+        # The pin's own place, since a macro's origin can stand 100 um from its pin.
         set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
         if {$inst eq "NULL"} { error "hold: no instance for $name" }
-        lassign [$inst getLocation] x y
-        set x [expr {double($x) / $dbu}]
-        set y [expr {double($y) / $dbu}]
+        set iterm [$inst findITerm [regsub {^.*/} $name {}]]
+        if {$iterm eq "NULL"} { error "hold: no pin $name in the database" }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
     for {set i 0} {$i < $count} {incr i} {
         incr serial

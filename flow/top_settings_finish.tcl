@@ -25,6 +25,12 @@ set lane_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_step_ps 15
 set lane_delay_limit 30
 set divider_gate_instance u_axi_clock.u_gate.u_icg
+set late_gate_ps_per_um 0.5 ;# wire charged when a late gate is fed from a farther buffer
+# Each reset synchronizer chain in order, its reset register last.
+set reset_sync_groups {
+    {u_core_reset_sync.* core_rst_n_sync$* core_rst$*}
+    {u_axi_reset_sync.* axi_rst_n_sync$* axi_rst$*}
+}
 
 # TIMING REPAIR
 # axi_clk is generated from core_clk, and with both corners loaded in one session its latency mixes them: the fast
@@ -59,3 +65,9 @@ dict set corner_libs ss [concat [dict get $corner_libs ss] $macro_libs]
 # Timed on the routed wires' own extraction, which sign-off repeats (the second pass's figures matched to 0.1 ps).
 set eco_setup_margin_ps 5
 set eco_rounds 20
+
+# THREADS
+# From the clock tree on, the top's stages run alone on the machine. The detailed router peaked at 28.6 GB on
+# eight threads.
+set thread_count 12
+set_thread_count $thread_count
