@@ -13,9 +13,11 @@ about 380 ps after lnk_clk, and it failed.
 Fix
 ---
 
-The lane's functional constraints bound the latch like every other crossing
-in the lane, in the section that the flat check repeats in every copy
-(CLOCK DOMAIN CROSSINGS):
+The bound below treats the latch like every other crossing in the lane, in
+the section of the lane's functional constraints that the flat check repeats
+in every copy (CLOCK DOMAIN CROSSINGS). We ran it from a copy of the
+constraints. It joins the lane's own constraints with the lane's next pass,
+since any change to them builds the lane again:
 
 .. code-block:: tcl
 
@@ -68,8 +70,9 @@ That is the likely cause of the 21 ps between them. It was not measured.
 Not done
 --------
 
-* The lane was not built again with these constraints, and the lane's
-  sign-off was not run on them. Both are part of the next lane pass.
+* The lines are not yet in ``constraints/spy_lane.func.sdc``. The lane was
+  not built again with them, and the lane's sign-off was not run on them.
+  Both are part of the next lane pass.
 * Mode shift was not changed. Its flat hold misses (-250.3, -232.2 and
   -223.0 ps) run from link flops into the lanes' synchronizers, whose data
   input a scan flop ignores while scan_en is high. An exception there would
