@@ -122,7 +122,7 @@ if {$list eq "clock_slew"} {
     set count [llength $lines]
     set worst [scene_slack ff min]
     set channel [open $out/reports/eco_$list.txt w]
-    puts $channel "# $mode at FF: $count endpoints under $eco_hold_select_ps ps of hold slack, worst [format %.1f $worst] ps"
+    puts $channel "# $mode at FF: $count endpoints under $eco_hold_select_ps ps of hold slack, or under [expr {$eco_hold_select_ps + $eco_clock_leaf_hold_ps}] ps on a register with a clock leaf, worst [format %.1f $worst] ps"
     if {$count} { puts $channel [join $lines \n] }
     close $channel
     puts "eco $list: $count endpoints, worst [format %.1f $worst] ps"

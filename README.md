@@ -16,10 +16,13 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 The design is **not signed off**. Both levels have been taken from RTL to GDS
 with the project's own flow. The lane is **SIGNOFF PASS**: its fourth pass,
 with two launch flip-flops swapped to their RVT flavour after routing, passed
-all 27 checks that apply (`runs/lane_pass4_eco.rst`). The top's third pass
-routed with no violations, meets setup after extraction and passes drc, lvs
-and routing, but misses hold, the clock-tree targets and the slew limit: it
-is **SIGNOFF OPEN** (`runs/top_pass3.rst`, `runs/top_pass3_extract.rst`).
+all 27 checks that apply (`runs/lane_pass4_eco.rst`). The top's latest
+sign-off run is of its third pass, which routed with no violations, meets
+setup after extraction and passes drc, lvs and routing, but misses hold, the
+clock-tree targets and the slew limit: it is **SIGNOFF OPEN**
+(`runs/top_pass3.rst`, `runs/top_pass3_extract.rst`). The flow on main has
+moved on since that run (post-route patch, clock tree fixes), and its fourth
+pass of the top has not been signed off.
 
 The RTL is **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -52,52 +55,55 @@ SRAMs' typical-only views.
 
 ## Status
 
-* **Top sign-off.** The full run on the third pass, with its threshold swaps
-  timed on a separate extraction (`signoff run signoff/castres_spy.toml -j 7
-  --record`, 2 h 27 min), gave **SIGNOFF OPEN** (not signed off):
-  * 26 checks pass, among them drc, lvs, routing, equiv, rtl, constrained,
-    crossings, sdc, ir, power, levels and goals;
-  * slack (hold: -103.9 ps at FF on 82 endpoints, -65.0 ps at TT on 5, -1.4
-    ps at SS on 1), clocks (port registers far from the mean, clock-pin slew
-    at the reset synchronizers) and electrical (44 pins over the slew limit
-    at SS) are open on their pending rows (`runs/top_pass3_extract.rst`).
-* The third pass's first run had failed routing, drc and lvs. The cause was
-  the post-route threshold-swap stage: it extracted the routed wires in its
-  own session and then wrote its database, and extraction drops the detailed
-  router's patches from the block it reads. The wires then broke minimum
-  area and corner spacing, and the GDS lost eight M2 wires. The extraction
-  now runs in a session of its own (`flow/extract.tcl`), and a window that
-  had 15,546 router markers has none.
+* **Top sign-off.** The latest full run is of the third pass, with its
+  threshold swaps timed on a separate extraction (`signoff run
+  signoff/castres_spy.toml -j 7 --record`, 2 h 27 min): **SIGNOFF OPEN**
+  (not signed off). 26 checks pass, among them drc, lvs, routing, equiv, rtl,
+  constrained, crossings, sdc, ir, power, levels and goals. Slack (hold:
+  -103.9 ps at FF on 82 endpoints, -65.0 ps at TT on 5, -1.4 ps at SS on 1),
+  clocks (port registers far from the mean, clock-pin slew at the reset
+  synchronizers) and electrical (44 pins over the slew limit at SS) are open
+  on their pending rows (`runs/top_pass3_extract.rst`).
+* **Post-route patch.** A stage after the threshold swaps
+  (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf of their own,
+  repairs slew and puts hold chains ahead of the endpoints on the fast
+  corner's lists, then routes every net again on its kept guides. Routing
+  only the changed nets had stopped on a pin without an access point, on a
+  net that the patch did not touch. On the third pass it routed with no
+  violations and brought hold to +11.7 / +7.1 / -0.1 ps at SS / TT / FF, but
+  it placed the chains on lane pins at the lanes' corners, which broke setup
+  (-174.6 ps at SS) and slew. That run was not signed off; the placement is
+  mended (`runs/top_pass3_patch.rst`).
+* **Fourth pass of the top, in progress.** The tree stage now moves the reset
+  synchronizers to their consumers and feeds late gated branches from higher
+  in the tree. Judged at the tree stage on the third pass's placement, core_clk
+  insertion and skew at SS fell from 726.0 / 266.3 ps to 632.2 / 190.7 ps and
+  axi_clk skew from 436.4 to 210.1 ps (`runs/top_tree_trials.rst`). The run
+  from the stitched database with these fixes and the mended patch had not
+  finished when this was written.
+* **Flat timing.** The lane's lockup latches into its core flip-flops need
+  the bound that every other crossing in the lane has. Run from a copy of the
+  lane's constraints, it brings flat hold in mode func to the top's own
+  figures (-298.0 to -1.4 ps at SS). The lines join the lane's constraints
+  with the lane's next pass (`runs/lane_lockup_bound.rst`). In mode shift the
+  project's own flat, flat-clock and hold-area checks read the kit's Liberty,
+  with which OpenSTA passes no edge through a clock gate whose test pin is
+  held, so their shift figures are too optimistic; read with sign-off's
+  Liberty copies, flat hold in shift has 2,241 to 2,330 endpoints under zero
+  (`runs/hold_classes.rst`).
+* **Hold by class** and **idle power by group** are measured on the third
+  pass (`make hold-classes`, `make idle-power-groups-top`;
+  `runs/hold_classes.rst`, `runs/top_idle_power.rst`). The clock tree draws
+  58% of the top's idle power and the spine status, lane slices, north slices
+  and mismatch merge most of the rest.
+* **Gated clocks.** A watch around the bench (`make test-gates`) fails when a
+  gated clock rises while the specification holds its gate closed, and
+  catches both root-gate mutants that the bench alone lets survive. It looks
+  inside the design, which the sign-off bench may not, so sign-off's mutants
+  check still counts them (`runs/bench.rst`).
 * The lane's fourth pass met setup after extraction and missed hold at FF by
-  0.85 ps on two endpoints. A stage after routing (`flow/eco.tcl`) swaps a
-  routed cell for another threshold flavour of the same cell, with no wire
-  moved; the lane's two launch flops took RVT and its sign-off run passed
-  (`runs/lane_pass4_eco.rst`).
-* The top's third pass built its clock tree without the builder's latency
-  balancing and fed the axi_clk divider gate from the port: the core_clk
-  registers' mean arrival after the tree fell from 830 to 608 ps at SS, and
-  the flat insertion from 976.9 to 836.5 ps. Skew did not fall (313.9 ps
-  flat): the core_clk port sits on the west edge behind the lane column, the
-  reset synchronizers at the die's north-west corner, and the divider gate's
-  merged-back copy carries a far branch (`runs/top_pass3.rst`).
-* A stage after routing at the top (`flow/top_eco.tcl`) swaps cells on failing
-  setup paths and drivers of nets over the slew limit to SLVT, with no wire
-  moved: setup went from -79.9 to +7.0 ps. A buffer patch for the hold and
-  slew misses (`make top-patch-trial`, on a copy of the swapped top) was
-  tried: 188 hold cells, repair_design on 25 nets and an incremental route.
-  The detailed router went from 4,197 violations to 859 in two iterations and
-  then stopped on a pin without an access point, on a net that the patch had
-  not touched (`runs/top_pass3_extract.rst`). It does not feed the GDS or
-  sign-off.
-* The flat timing check finds hold misses of about 300 ps at SS from each
-  lane's link-clock lockup latches into its core_clk flip-flops: an
-  asynchronous scan crossing that the lane's constraints leave without a
-  bound. In the lane alone both clocks enter at zero latency and it passes;
-  the lane's constraints need a bound on it, which reruns the lane and the
-  top.
-* The top's functional repairs load one corner a session, since with both
-  corners loaded axi_clk's latency mixed them and hold read about 300 ps worse
-  than it is.
+  0.85 ps on two endpoints; two launch flops swapped to RVT after routing
+  passed sign-off (`runs/lane_pass4_eco.rst`).
 * `flow/top_stitch.tcl` repeats the ordering procedures of `flow/stitch.tcl`,
   and `flow/top_hold.tcl` repeats the legalize-and-report ending of the other
   repair stages. Sharing them changes files that every lane stage hashes, so
@@ -121,7 +127,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 make finish LEVEL=spy_lane   # lane to GDS, views for the top, timing at every corner
 make top-finish              # top to GDS on the lane's views
 make signoff                 # both sign-off runs with --record, then the own checks
-make top-patch-trial         # post-route buffer patch of the top, on a copy (a trial; feeds nothing)
+make hold-classes            # hold slack by class at every corner and mode, on the sign-off runs
+make idle-power-groups-top   # the top's idle power by kind of cell and register group
 ```
 
 Each stage writes `build/LEVEL/STAGE.odb` and reruns only when the content of
@@ -138,7 +145,8 @@ runs the reference-model tests, the four-state Icarus check, `signoff run
 again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
-`.ci/run`, which installs pytest and calls `make test`.
+`.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
+a time.
 
 ## Layout
 
