@@ -162,6 +162,24 @@ views, so they are estimates.
      - 0
      - drc, lvs and routing pass
      - 105,253 with macros
+   * - ``top_pass3_patch``
+     - top
+     - post-route patch, GDS and timing at every corner (not signed off)
+     - -174.6
+     - -826
+     - -0.1
+     - 0
+     - 0 router markers
+     - 105,277 with macros
+   * - ``top_tree_trials``
+     - top
+     - clock tree and its hold repair, three trials on the third pass
+     - +34.8
+     - 0
+     - +11.6
+     - –
+     - –
+     - 104,871 to 105,038 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -173,3 +191,7 @@ The third pass's idle power is split by kind of cell and register group in
 "Idle power of the top by group".
 Its hold endpoints are split by class at every corner and mode in "Hold slack
 by class, third pass of the top".
+The patch on the third pass is in "Third pass of the top with the post-route
+patch", the tree trials for the fourth pass in "Top clock tree trials for the
+fourth pass", and the lane's lockup bound in "Bound on the lane's lockup
+crossing".
