@@ -180,6 +180,15 @@ views, so they are estimates.
      - –
      - –
      - 104,871 to 105,038 with macros
+   * - ``top_pass4``
+     - top
+     - detailed route and threshold swaps; post-route patch running
+     - -68.1
+     - -1,221
+     - -85.8 (SS)
+     - 0
+     - 0 router markers
+     - 105,356 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -195,3 +204,4 @@ The patch on the third pass is in "Third pass of the top with the post-route
 patch", the tree trials for the fourth pass in "Top clock tree trials for the
 fourth pass", and the lane's lockup bound in "Bound on the lane's lockup
 crossing".
+The fourth pass of the top is in "Fourth pass of the top".

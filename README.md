@@ -78,9 +78,19 @@ SRAMs' typical-only views.
   synchronizers to their consumers and feeds late gated branches from higher
   in the tree. Judged at the tree stage on the third pass's placement, core_clk
   insertion and skew at SS fell from 726.0 / 266.3 ps to 632.2 / 190.7 ps and
-  axi_clk skew from 436.4 to 210.1 ps (`runs/top_tree_trials.rst`). The run
-  from the stitched database with these fixes and the mended patch had not
-  finished when this was written.
+  axi_clk skew from 436.4 to 210.1 ps (`runs/top_tree_trials.rst`). The
+  fourth pass with these fixes and the mended patch ran from the stitched
+  database. Its global route had no overflow, core_clk at 730.5 ps of
+  insertion and 232.2 ps of skew (951.9 and 439.8 ps on the third pass), but
+  setup at -123.0 ps (TNS -10,322 ps, against -63.5 and -451 ps) and hold at
+  SS at -99.9 ps. The worst setup paths run from a lane's `ospy_ce` through
+  two placement buffers with 77 and 97 loads into an output spy's write data,
+  the wide select nets that still need a buffer tree before routing.
+  It routed with no violations. On the routed extraction, core_clk insertion
+  and skew at SS are 684.5 / 236.4 ps (836.5 / 374.5 ps on the third pass),
+  and after 1,000 threshold swaps setup is -68.1 ps and hold at SS -85.8 ps.
+  Its post-route patch was running when this was written; the pass has no GDS
+  or sign-off yet (`runs/top_pass4.rst`).
 * **Flat timing.** The lane's lockup latches into its core flip-flops need
   the bound that every other crossing in the lane has. Run from a copy of the
   lane's constraints, it brings flat hold in mode func to the top's own
@@ -146,7 +156,7 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time.
+a time (1,076 s in a clean clone with an empty HOME).
 
 ## Layout
 
