@@ -83,7 +83,7 @@ $(LEVEL_DIR)/stamps/cts.hash: $(LEVEL_DIR)/stitched.odb $(LEVEL_SDC) flow/cts.tc
 	$(hash_inputs)
 $(LEVEL_DIR)/stamps/hold_shift.hash: $(LEVEL_DIR)/cts.odb $(LEVEL_SDC) flow/hold_shift.tcl $(FINISH_COMMON) FORCE
 	$(hash_inputs)
-$(LEVEL_DIR)/stamps/grouted.hash: $(LEVEL_DIR)/hold_shift.odb $(LEVEL_SDC) flow/route_global.tcl $(FINISH_COMMON) FORCE
+$(LEVEL_DIR)/stamps/grouted.hash: $(LEVEL_DIR)/hold_shift.odb $(LEVEL_SDC) flow/route_global.tcl flow/wide_split.tcl $(FINISH_COMMON) FORCE
 	$(hash_inputs)
 $(LEVEL_DIR)/stamps/routed.hash: $(LEVEL_DIR)/grouted.odb $(LEVEL_SDC) flow/route.tcl $(FINISH_COMMON) FORCE
 	$(hash_inputs)

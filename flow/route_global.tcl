@@ -21,7 +21,33 @@ set overflow_first [route_globally first]
 # REPAIR
 # Parasitics from the global routes. Cells that the repair adds or moves are routed again incrementally.
 estimate_parasitics -global_routing
+
+# WIDE NETS
+# Where the level's settings ask for it (the top), the wide nets on the setup paths under wide_split_slack_ps are
+# split into groups behind buffers before the repair (flow/wide_split.tcl). On the fourth pass such nets, whose
+# loads stood within an 11 um square beside the SRAMs' pin edges, read 130 ps of wire delay routed and were split
+# only after routing.
+source flow/wide_split.tcl
+set wide_lines {}
+if {[info exists wide_split_fanout]} {
+    set wide [wide_nets_on_paths $wide_split_fanout $wide_split_slack_ps]
+    set split_nets 0
+    set split_cells 0
+    dict for {name entry} $wide {
+        lassign [split_wide_net $name $wide_split_group_loads $wide_split_min_loads $wide_split_cell $wide_split_row_um \
+            wide_split] buffers kept
+        if {$buffers} { incr split_nets }
+        incr split_cells $buffers
+    }
+    lappend wide_lines "wide_nets_split    $split_nets of [dict size $wide] on $::wide_path_count endpoints, with $split_cells buffers"
+    estimate_parasitics -global_routing
+}
+
+# The test controls are freed for the electrical repair (no repair buffers a net that case analysis holds), as at
+# placement.
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
@@ -51,7 +77,7 @@ report_finish grouted [list \
     "overflow           $overflow" \
     "antenna_nets       $antenna_nets" \
     [format "setup_wns_logic    %.1f ps (scan outputs aside)" $setup_slack] \
-    [format "setup_wns_all      %.1f ps" $all_slack]]
+    [format "setup_wns_all      %.1f ps" $all_slack] {*}$wide_lines]
 
 set verdict ""
 if {$overflow > 0} { set verdict "global route has $overflow overflow" }

@@ -98,12 +98,12 @@ $(TOP_DIR)/stamps/cts.hash: $(TOP_DIR)/stitched.odb $(TOP_SDC) flow/top_cts.tcl 
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/hold_shift.hash: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/hold_shift.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
-$(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_global.tcl $(TOP_FINISH_COMMON) FORCE
+$(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_global.tcl flow/wide_split.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl flow/top_names.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/eco.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/extract.tcl flow/top_eco.tcl flow/top_eco_list.tcl \
-		flow/top_eco_patch.tcl flow/top_eco_settings.tcl $(TOP_FINISH_COMMON) FORCE
+		flow/top_eco_patch.tcl flow/top_eco_settings.tcl flow/wide_split.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/final.hash: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/final.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)

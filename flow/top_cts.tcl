@@ -165,11 +165,23 @@ repair_clock_nets
 # The branch starts at the port with a chain of buffers, one more for each step that the lanes' registers stand
 # ahead of the top's, so that both meet at the mean. The lanes' insertion is the mean of their views' earliest and
 # latest rising clock path at SS.
+# The core_clk pin's group is cut out first: a Tcl expression takes the greed of its first quantifier, so one
+# expression over the whole file matched lnk_clk's latest path (271.9 ps) in place of core_clk's (366.2 ps) on the
+# fourth pass's views, and the lanes came out 47 ps later than the branch was built for.
 set lane_lib_text [read [open $lane_lib]]
-if {![regexp {pin\("core_clk"\)\s*\{.*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-        $lane_lib_text -> lane_early lane_late]} {
-    error "no core_clk clock tree path in $lane_lib"
+set pin_start [string first {pin("core_clk")} $lane_lib_text]
+if {$pin_start < 0} { error "no core_clk pin in $lane_lib" }
+set pin_end [string first {pin(} $lane_lib_text [expr {$pin_start + 1}]]
+if {$pin_end < 0} { set pin_end [string length $lane_lib_text] }
+set core_pin_text [string range $lane_lib_text $pin_start $pin_end]
+foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {[regexp -all "${kind}_clock_tree_path;" $core_pin_text] != 1 || ![regexp $pattern $core_pin_text -> lane_$kind]} {
+        error "no single $kind clock tree path on core_clk in $lane_lib"
+    }
 }
+set lane_early $lane_min
+set lane_late $lane_max
 set lane_insertion [expr {($lane_early + $lane_late) / 2.0}]
 
 # The branch is a binary tree of equal arms along the lane column: a buffer between each pair of lanes, one for
@@ -255,6 +267,9 @@ proc branch_pins {gate} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master] || [string match INV* $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                # A gate nested behind this one: its registers count with this gate's (design review, row 22).
+                lappend nets [[$inst findITerm GCLK] getNet]
             } elseif {[string match SDF* $master]} {
                 lappend pins [get_pins [$inst getName]/CLK]
             }
@@ -262,6 +277,8 @@ proc branch_pins {gate} {
     }
     return $pins
 }
+# A gate is judged on every register below it, those behind gates nested in it too (design review, row 22: the
+# synthesis gates behind the root gates of the record slices, the SRAM access stages and the readback).
 # Gates are taken in the order of their clock pins' arrival, so that a gate behind another one is judged after the
 # delay in front of the first. The divider gate is judged on all axi_clk registers, those behind its own gates
 # too: in the trial, the divider padded to its own registers' mean left the registers behind its gates up to
@@ -289,6 +306,29 @@ proc tree_root {iterm} {
         set net [[$inst findITerm A] getNet]
     }
 }
+# The clock that a gate's branch belongs to: up through buffers and the gates that it is nested in, to the port's
+# net (core_clk) or the divider gate (axi_clk). A nested gate's tree root is its outer gate's output, so the root
+# alone would judge it against the axi_clk registers, which arrive later (design review, row 22).
+proc branch_clock {iterm} {
+    global core_net divider_gate_instance
+    set net [$iterm getNet]
+    while {1} {
+        if {$net eq $core_net} { return core_clk }
+        set driver NULL
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "NULL"} { error "clock net [$net getName] has no driver below core_clk" }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $divider_gate_instance} { return axi_clk }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            error "clock net [$net getName] driven by [$inst getName] ($master)"
+        }
+    }
+}
 set late_lines {}
 foreach entry [lsort -real -index 1 $gates] {
     set gate [lindex $entry 0]
@@ -298,8 +338,9 @@ foreach entry [lsort -real -index 1 $gates] {
     set clock_pin [$gate findITerm CLK]
     set root [tree_root $clock_pin]
     # A gate behind the divider is judged against the other axi_clk registers, which the divider's own delay
-    # brings to the registers' mean below.
-    if {$root eq [$core_net getName]} {
+    # brings to the registers' mean below. The search for an earlier feed stays inside the gate's own tree (root),
+    # so that a nested gate stays behind its outer gate.
+    if {[branch_clock $clock_pin] eq "core_clk"} {
         set reference $register_arrival
     } else {
         set others {}
@@ -317,6 +358,7 @@ foreach entry [lsort -real -index 1 $gates] {
     set root_net [$block findNet $root]
     foreach iterm [$root_net getITerms] {
         if {![$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        if {$root_net eq [$clock_pin getNet]} continue
         set arrival [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
@@ -328,6 +370,8 @@ foreach entry [lsort -real -index 1 $gates] {
         set name [$inst getName]
         if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
         if {![string match *_$root $name]} continue
+        # The buffer that already drives the gate is no move (the trial of the fifth pass "moved" two gates so).
+        if {[[$inst findITerm Y] getNet] eq [$clock_pin getNet]} continue
         set arrival [get_property [get_pins $name/Y] arrival_max_rise]
         if {$arrival eq "" || $arrival > $target} continue
         lassign [$inst getLocation] x y
@@ -461,6 +505,27 @@ while {1} {
 }
 global_connect
 
+# GATED GROUPS AFTER THE TREE
+# Each gate's registers, nested groups included, against the mean of their clock's registers (design review, row
+# 22): the worst late and early group, and how many stand more than a delay step off.
+set group_lines {}
+set worst_late {0.0 none}
+set worst_early {0.0 none}
+set groups_off 0
+foreach entry $gates {
+    set gate [lindex $entry 0]
+    if {[$gate getName] eq $divider_gate_instance} continue
+    set pins [branch_pins $gate]
+    if {[llength $pins] == 0} continue
+    set reference [expr {[branch_clock [$gate findITerm CLK]] eq "core_clk" ? $register_arrival : $axi_arrival}]
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    if {abs($offset) > $lane_delay_step_ps} { incr groups_off }
+    if {$offset > [lindex $worst_late 0]} { set worst_late [list $offset [$gate getName]] }
+    if {$offset < [lindex $worst_early 0]} { set worst_early [list $offset [$gate getName]] }
+}
+lappend group_lines [format "gated_groups       %d over %.1f ps off their clock's mean; latest %+.1f ps (%s), earliest %+.1f ps (%s)" \
+    $groups_off $lane_delay_step_ps {*}$worst_late {*}$worst_early]
+
 report_finish cts_tree [list \
     [format "register_arrival   %.1f ps (mean, core_clk at SS)" $register_arrival] \
     [format "lane_arrival       %.1f ps (mean pin arrival and %.1f ps of insertion)" $lane_arrival $lane_insertion] \
@@ -471,12 +536,17 @@ report_finish cts_tree [list \
     "divider_feed       port net ($removed_buffers buffers left without load removed)" \
     [format "axi_spread         %.1f to %.1f ps" [min_arrival $axi_pins] [max_arrival $axi_pins]] \
     [format "axi_arrival        %.1f ps (mean)" $axi_arrival] \
-    {*}[lmap line $sync_moves {string cat "sync_moved         " $line}] {*}$late_lines]
+    {*}[lmap line $sync_moves {string cat "sync_moved         " $line}] {*}$late_lines {*}$group_lines]
 
 # REPAIR
 # The divider gate is marked again after the electrical repair, which may buffer its enable.
+# The test controls are freed for the electrical repair, as at placement (flow/top_place.tcl): no repair buffers a
+# net that case analysis holds, and the reset synchronizers moved above took their scan enable pins along on the
+# port's own net (the fourth pass: 1,126 ps of slew there at SS).
 estimate_parasitics -placement
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 [$block findInst $divider_gate_instance] setDoNotTouch 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

@@ -15,6 +15,7 @@
 source flow/finish.tcl
 source flow/checks.tcl
 source flow/top_eco_settings.tcl
+source flow/wide_split.tcl
 set list $::env(ECO_LIST)
 switch -- $list {
     hold_func { set corner ff; set mode func }
@@ -102,33 +103,7 @@ if {$list eq "clock_slew"} {
 
     # Wide nets with a slow load on the paths under eco_wide_slack_ps, for the patch's split, in
     # reports/eco_wide_nets.txt as 'net fanout worst_slack_ps endpoints worst_load_slew_ps'.
-    set wide [dict create]
-    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $eco_wide_slack_ps]
-    foreach path $paths {
-        set slack [get_property $path slack]
-        if {$slack eq "" || ![string is double $slack]} { error "no slack on the setup path to [get_full_name [get_property $path endpoint]]" }
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            set fanout [llength $loads]
-            if {$fanout < $eco_wide_fanout} continue
-            set name [get_full_name $net]
-            if {[dict exists $wide $name]} {
-                lassign [dict get $wide $name] fanout worst count slew
-                dict set wide $name [list $fanout [expr {min($worst, $slack)}] [incr count] $slew]
-                continue
-            }
-            set slew 0.0
-            foreach load $loads {
-                set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
-            }
-            dict set wide $name [list $fanout $slack 1 $slew]
-        }
-    }
+    set wide [wide_nets_on_paths $eco_wide_fanout $eco_wide_slack_ps]
     set lines {}
     set slow 0
     dict for {name entry} $wide {
@@ -139,10 +114,10 @@ if {$list eq "clock_slew"} {
         lappend lines [format "%s %d %.2f %d %.1f" $name $fanout $worst $count $slew]
     }
     set channel [open $out/reports/eco_wide_nets.txt w]
-    puts $channel "# func at SS: $slow of [dict size $wide] nets of $eco_wide_fanout loads or more on the paths of [llength $paths] endpoints under $eco_wide_slack_ps ps of setup slack have a load pin over $eco_wide_slew_ps ps of slew (net, loads, worst slack ps, endpoints, worst load slew ps)"
+    puts $channel "# func at SS: $slow of [dict size $wide] nets of $eco_wide_fanout loads or more on the paths of $::wide_path_count endpoints under $eco_wide_slack_ps ps of setup slack have a load pin over $eco_wide_slew_ps ps of slew (net, loads, worst slack ps, endpoints, worst load slew ps)"
     if {[llength $lines]} { puts $channel [join $lines \n] }
     close $channel
-    puts "eco wide nets: [llength $lines] nets on [llength $paths] endpoints"
+    puts "eco wide nets: [llength $lines] nets on $::wide_path_count endpoints"
 } else {
     # The registers that the patch gives a clock leaf of their own are clocked later by the leaf's delay, so their
     # endpoints are taken up to that much more slack.

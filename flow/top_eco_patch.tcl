@@ -19,6 +19,7 @@
 source flow/finish.tcl
 source flow/checks.tcl
 source flow/top_eco_settings.tcl
+source flow/wide_split.tcl
 load_corners {ss ff}
 read_stage eco_swapped
 set ::clock_tree_built 1
@@ -123,22 +124,6 @@ dict for {net_name pins} $clock_groups {
 # each group behind a buffer at its loads' centre, so that each routed net is short and light.
 set wide_file $out/reports/eco_wide_nets.txt
 if {![file exists $wide_file]} { error "no $wide_file: the setup list comes first" }
-proc pin_centre {name} {
-    global block dbu
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
-        if {$inst eq "NULL"} { error "no instance for $name" }
-        set iterm [$inst findITerm [regsub {^.*/} $name {}]]
-        if {$iterm eq "NULL"} { error "no pin $name in the database" }
-        set box [$iterm getBBox]
-    } else {
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "no pin or port $name" }
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-    }
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 set split_nets 0
 set split_cells 0
 set split_lines {}
@@ -147,56 +132,24 @@ foreach line [split [read [open $wide_file]] \n] {
     if {[llength $line] != 5} { error "$wide_file: unparsed line '$line'" }
     lassign $line net_name fanout worst count slew
     if {![string is double -strict $worst] || ![string is double -strict $slew]} { error "$wide_file: unparsed line '$line'" }
-    set net [get_nets -quiet $net_name]
-    if {$net eq ""} { error "wide nets: no net $net_name" }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] + [llength [get_ports -quiet -of_objects $net -filter "direction == input"]] != 1} {
-        error "wide nets: $net_name has no single driver"
-    }
-    set loads {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lassign [pin_centre [get_full_name $load]] x y
-        set row [expr {int(floor($y / $eco_wide_row_um))}]
-        # Serpentine order: every other row runs from east to west, so that a group that spans two rows stays
-        # together.
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend loads [list $row $key $load $x $y]
-    }
-    set loads [lsort -integer -index 0 [lsort -real -index 1 $loads]]
-    set buffers 0
-    set kept 0
-    for {set first 0} {$first < [llength $loads]} {incr first $eco_wide_group_loads} {
-        set members [lrange $loads $first [expr {$first + $eco_wide_group_loads - 1}]]
-        if {[llength $members] < $eco_wide_min_loads} {
-            incr kept [llength $members]
-            continue
-        }
-        set pins {}
-        set xs 0.0
-        set ys 0.0
-        foreach member $members {
-            lassign $member row key load x y
-            lappend pins $load
-            set xs [expr {$xs + $x}]
-            set ys [expr {$ys + $y}]
-        }
-        incr split_cells
-        incr buffers
-        insert_buffer -buffer_cell $eco_wide_cell -load_pins $pins \
-            -location [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]] \
-            -buffer_name eco_split_$split_cells -net_name eco_split_net_$split_cells
-    }
+    lassign [split_wide_net $net_name $eco_wide_group_loads $eco_wide_min_loads $eco_wide_cell $eco_wide_row_um eco_split] \
+        buffers kept
     if {$buffers} { incr split_nets }
+    incr split_cells $buffers
     lappend split_lines [format "wide_net %s loads %d slack_ss %.1f load_slew_ss %.1f buffers %d loads_left_on_driver %d" \
         $net_name $fanout $worst $slew $buffers $kept]
 }
 
 # SLEW
+# The test controls are freed here, since no repair buffers a net that case analysis holds, and sign-off judges
+# their nets' slew too (the fourth pass: the scan enable port's own net, 1,126 ps at SS).
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
 tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set slew_before [regexp -all -line {\(VIOLATED\)} $text]
 repair_design
 tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set slew_after [regexp -all -line {\(VIOLATED\)} $text]
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
 
 # HOLD
 set hold [dict merge [read_list $out/reports/eco_hold_shift.txt] {}]
