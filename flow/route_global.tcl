@@ -7,6 +7,29 @@ read_functional
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# WIDE NETS
+# Where the level's settings ask for it (the top), the wide nets on the setup paths under wide_split_slack_ps at
+# placement parasitics are split into groups behind buffers before the first global route (flow/wide_split.tcl).
+# On the fourth pass such nets, whose loads stood within an 11 um square beside the SRAMs' pin edges, read 130 ps
+# of wire delay routed and were split only after routing. A split on global-route parasitics was tried on the
+# fifth pass: each buffer that insert_buffer adds then is legalized and routed at once, which took about a minute a
+# net, and without a detailed placement before it the legalization crashed (SIGFPE in pointOffMacro).
+source flow/wide_split.tcl
+set wide_lines {}
+if {[info exists wide_split_fanout]} {
+    estimate_parasitics -placement
+    set wide [wide_nets_on_paths $wide_split_fanout $wide_split_slack_ps]
+    set split_nets 0
+    set split_cells 0
+    dict for {name entry} $wide {
+        lassign [split_wide_net $name $wide_split_group_loads $wide_split_min_loads $wide_split_cell $wide_split_row_um \
+            wide_split] buffers kept
+        if {$buffers} { incr split_nets }
+        incr split_cells $buffers
+    }
+    lappend wide_lines "wide_nets_split    $split_nets of [dict size $wide] on $::wide_path_count endpoints, with $split_cells buffers"
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 pin_access
@@ -21,27 +44,6 @@ set overflow_first [route_globally first]
 # REPAIR
 # Parasitics from the global routes. Cells that the repair adds or moves are routed again incrementally.
 estimate_parasitics -global_routing
-
-# WIDE NETS
-# Where the level's settings ask for it (the top), the wide nets on the setup paths under wide_split_slack_ps are
-# split into groups behind buffers before the repair (flow/wide_split.tcl). On the fourth pass such nets, whose
-# loads stood within an 11 um square beside the SRAMs' pin edges, read 130 ps of wire delay routed and were split
-# only after routing.
-source flow/wide_split.tcl
-set wide_lines {}
-if {[info exists wide_split_fanout]} {
-    set wide [wide_nets_on_paths $wide_split_fanout $wide_split_slack_ps]
-    set split_nets 0
-    set split_cells 0
-    dict for {name entry} $wide {
-        lassign [split_wide_net $name $wide_split_group_loads $wide_split_min_loads $wide_split_cell $wide_split_row_um \
-            wide_split] buffers kept
-        if {$buffers} { incr split_nets }
-        incr split_cells $buffers
-    }
-    lappend wide_lines "wide_nets_split    $split_nets of [dict size $wide] on $::wide_path_count endpoints, with $split_cells buffers"
-    estimate_parasitics -global_routing
-}
 
 # The test controls are freed for the electrical repair (no repair buffers a net that case analysis holds), as at
 # placement.

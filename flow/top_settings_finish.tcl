@@ -57,13 +57,13 @@ set route_adjustment 0.25
 # tree), which repair cannot recover, so this pass routes whatever global route gives, to run every check once.
 set setup_route_limit_ps -1000
 
-# Wide nets at global route (flow/route_global.tcl, flow/wide_split.tcl): a net of wide_split_fanout loads or more on
-# a setup path under wide_split_slack_ps at SS is split into groups of wide_split_group_loads, each behind a buffer,
-# before the repair. The figures are the post-route patch's (flow/top_eco_settings.tcl), with the repair's setup
-# margin as the slack bound, since on the fourth pass these nets read up to 130 ps slower routed than at global
-# route.
+# Wide nets before global route (flow/route_global.tcl, flow/wide_split.tcl): a net of wide_split_fanout loads or
+# more on a setup path under wide_split_slack_ps at SS on placement parasitics is split into groups of
+# wide_split_group_loads, each behind a buffer. The figures are the post-route patch's (flow/top_eco_settings.tcl);
+# the slack bound allows for the 100 ps or more that these nets lost from placement parasitics to routed wires on
+# the fourth pass (setup -123.0 ps at global route and -138.2 ps routed behind lane 2's ospy_ce).
 set wide_split_fanout 24
-set wide_split_slack_ps $setup_margin_ps
+set wide_split_slack_ps 100
 set wide_split_group_loads 16
 set wide_split_min_loads 4
 set wide_split_cell BUFx6f_ASAP7_75t_L

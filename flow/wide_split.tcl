@@ -23,6 +23,31 @@ proc wide_pin_centre {name} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# A point clear of every macro (its outline and 1 um more) and inside the core, in micrometres. insert_buffer moves
+# a buffer placed over a macro itself, and in the global-route stage of the fifth pass's trial that move crashed
+# the detailed placer's code (SIGFPE in pointOffMacro), which had not been set up in that session.
+proc wide_clear_point {x y} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / $dbu + 1.0), [$core xMax] / $dbu - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / $dbu + 1.0), [$core yMax] / $dbu - 1.0)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / $dbu - 1.0}]
+        set x1 [expr {[$box xMax] / $dbu + 1.0}]
+        set y0 [expr {[$box yMin] / $dbu - 1.0}]
+        set y1 [expr {[$box yMax] / $dbu + 1.0}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        # The nearest edge of the four.
+        set moves [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+        lassign [lindex $moves 0] distance x y
+    }
+    return [list $x $y]
+}
+
 set ::wide_split_count 0
 proc split_wide_net {net_name group_loads min_loads cell row_um prefix} {
     set net [get_nets -quiet $net_name]
@@ -61,7 +86,7 @@ proc split_wide_net {net_name group_loads min_loads cell row_um prefix} {
         incr ::wide_split_count
         incr buffers
         insert_buffer -buffer_cell $cell -load_pins $pins \
-            -location [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]] \
+            -location [wide_clear_point [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]] \
             -buffer_name ${prefix}_$::wide_split_count -net_name ${prefix}_net_$::wide_split_count
     }
     return [list $buffers $kept]
