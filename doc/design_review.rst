@@ -7,8 +7,8 @@ a case that was worked through the plan and failed, with the fix that the
 specification now carries and the test or run that covers it. Rows 14 to 19
 come from the second reading, row 20 from the model check of the alignment
 buffer, and rows 22 to 24 from the review of the top's root clock gates. The
-fixes of rows 23 and 24 are in the RTL. The fix of row 22 is proposed and is
-not yet in the flow.
+fixes of rows 23 and 24 are in the RTL, and that of row 22 is in the tree
+stage (``flow/top_cts.tcl``) from the fifth pass of the top on.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +182,14 @@ not yet in the flow.
        root gate drives directly and that then arrive early are padded by the
        early-leaf step. The other way is to keep synthesis from adding leaf
        gates to flip-flops that already sit behind a root gate.
-     - No existing test catches it before layout, and the tree stage's
-       late-gate lines pass over these gates without a word. A check after the
-       tree is needed that compares the mean arrival of every gated group,
-       nested groups included, with the registers' mean. The insertion and skew
-       check of the next pass would show the effect.
+     - The tree stage now judges each gate on every register below it,
+       nested gates included, against the clock that its chain of gates leads
+       to, and its report gives every gated group's offset from its clock's
+       mean (``gated_groups``). On the fifth pass's tree: 29 groups more than
+       15 ps off, the latest +55.7 ps (a gate behind the divider, judged
+       against the ``axi_clk`` registers), the earliest -29.5 ps
+       (``runs/top_pass5.rst``). The flat insertion and skew check judges the
+       result after routing.
    * - 23
      - The readback's gate opens on a 51-bit compare (``operation_change``) of
        the ``op_*`` registers with ``acc_write``, ``acc_addr``, ``acc_wdata``

@@ -198,6 +198,15 @@ views, so they are estimates.
      - 0
      - 0 router markers
      - 105,499 with macros
+   * - ``lane_pass5``
+     - lane
+     - new tree and constraints; GDS, views, one swap after its first sign-off run, sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +5.4 (func and shift)
+     - 0
+     - 0
+     - 5,276
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -220,3 +229,5 @@ mode shift in "Hold of the lane's crossings in mode shift".
 The root clock gates that the idle-power split called for are in "Root clock
 gates for the top's idle power", with an estimate of their effect and the
 changes after their design review.
+The lane's fifth pass, with its new tree and constraints, is in "Fifth full
+pass of the lane".
