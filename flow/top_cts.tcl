@@ -196,6 +196,10 @@ proc add_clock_buffer {name master x y load_iterms} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
+    # The branch's nets are kept from every later repair. On the fifth pass's tree, the clock net repair after the
+    # late-gate moves put a repeater between the root and the northern group only, and on the global routes the
+    # northern lanes' pins came out 55 to 95 ps after the southern ones.
+    $net setDoNotTouch 1
     [$buffer findITerm Y] connect $net
     foreach iterm $load_iterms {
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -362,6 +366,7 @@ foreach entry [lsort -real -index 1 $gates] {
         set arrival [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $late_gate_max_um} continue
         set best [$iterm getInst]
         set best_cost [expr {abs($target - $arrival) + $late_gate_ps_per_um * $distance}]
         set best_distance $distance
@@ -376,6 +381,7 @@ foreach entry [lsort -real -index 1 $gates] {
         if {$arrival eq "" || $arrival > $target} continue
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $late_gate_max_um} continue
         set cost [expr {($target - $arrival) + $late_gate_ps_per_um * $distance}]
         if {$cost < $best_cost} {
             set best $inst
@@ -387,14 +393,25 @@ foreach entry [lsort -real -index 1 $gates] {
         lappend late_lines [format "late_gate          %s %.1f ps late, no earlier buffer on %s" [$gate getName] $late $root]
         continue
     }
-    set old_net [[$clock_pin getNet] getName]
+    # A move that does not take the group at least half a step nearer its reference is undone: on the fifth pass's
+    # tree, moves of 100 to 131 um left their groups later than before, and the readback's nested gate, moved
+    # 124 um, put its registers 115 ps after the registers' mean on the global routes.
+    set old_net [$clock_pin getNet]
     set feed [expr {[string match ICG* [[$best getMaster] getName]] ? [[$best findITerm GCLK] getNet] : [[$best findITerm Y] getNet]}]
     $clock_pin disconnect
     $clock_pin connect $feed
     estimate_parasitics -placement
+    set now [expr {[mean_arrival $pins] - $reference}]
+    if {abs($now) > abs($late) - $lane_delay_step_ps / 2.0} {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+        lappend late_lines [format "late_gate          %s %.1f ps late, kept on %s (%s, %.0f um, gave %.1f ps)" \
+            [$gate getName] $late [$old_net getName] [$feed getName] $best_distance $now]
+        continue
+    }
     lappend late_lines [format "late_gate          %s %.1f ps late, from %s to %s (%.0f um), now %.1f ps" \
-        [$gate getName] $late $old_net [$feed getName] $best_distance \
-        [expr {[mean_arrival $pins] - $register_arrival}]]
+        [$gate getName] $late [$old_net getName] [$feed getName] $best_distance $now]
 }
 if {[llength $late_lines]} {
     repair_clock_nets
@@ -493,6 +510,7 @@ while {1} {
     set buffer [odb::dbInst_create $block $delay_master lane_clock_delay_$delay_buffers]
     set net [odb::dbNet_create $block lane_clock_delay_$delay_buffers]
     $net setSigType CLOCK
+    $net setDoNotTouch 1
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     [$lane_root findITerm A] disconnect

@@ -29,6 +29,7 @@ set lane_delay_step_ps 15
 set lane_delay_limit 30
 set divider_gate_instance u_axi_clock.u_gate.u_icg
 set late_gate_ps_per_um 0.5 ;# wire charged when a late gate is fed from a farther buffer
+set late_gate_max_um 40 ;# farthest feed for a late gate (fifth pass: moves of 100 um and more made groups later)
 # Each reset synchronizer chain in order, its reset register last.
 set reset_sync_groups {
     {u_core_reset_sync.* core_rst_n_sync$* core_rst$*}
