@@ -194,7 +194,7 @@ proc pin_centre {iterm} {
 proc add_clock_buffer {name master x y load_iterms} {
     global block
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     # The branch's nets are kept from every later repair. On the fifth pass's tree, the clock net repair after the
     # late-gate moves put a repeater between the root and the northern group only, and on the global routes the
@@ -432,7 +432,7 @@ foreach entry [lsort -real -index 1 $gates] {
     set added 0
     while {[mean_arrival $pins] < $register_arrival - $lane_delay_step_ps && $added < $lane_delay_limit} {
         set buffer [odb::dbInst_create $block $delay_master gate_delay_$gate_delays]
-        set net [odb::dbNet_create $block gate_delay_$gate_delays]
+        set net [odb::dbNet_create $block gate_delay_${gate_delays}_net]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [$clock_pin getNet]
         [$buffer findITerm Y] connect $net
@@ -508,7 +508,7 @@ while {1} {
     if {$lane_arrival >= $register_arrival - $lane_delay_step_ps / 2.0} break
     if {$delay_buffers >= $lane_delay_limit} { error "lane branch still [expr {$register_arrival - $lane_arrival}] ps early" }
     set buffer [odb::dbInst_create $block $delay_master lane_clock_delay_$delay_buffers]
-    set net [odb::dbNet_create $block lane_clock_delay_$delay_buffers]
+    set net [odb::dbNet_create $block lane_clock_delay_${delay_buffers}_net]
     $net setSigType CLOCK
     $net setDoNotTouch 1
     [$buffer findITerm A] connect $feed
