@@ -196,10 +196,6 @@ proc add_clock_buffer {name master x y load_iterms} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    # The branch's nets are kept from every later repair. On the fifth pass's tree, the clock net repair after the
-    # late-gate moves put a repeater between the root and the northern group only, and on the global routes the
-    # northern lanes' pins came out 55 to 95 ps after the southern ones.
-    $net setDoNotTouch 1
     [$buffer findITerm Y] connect $net
     foreach iterm $load_iterms {
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -232,6 +228,12 @@ set root_y [expr {([lindex $group_inputs 0 0] + [lindex $group_inputs 1 0]) / 2}
 set lane_root [add_clock_buffer lane_clock_root $clock_root_buffer $branch_x $root_y \
     [list [lindex $group_inputs 0 1] [lindex $group_inputs 1 1]]]
 [$lane_root findITerm A] connect $core_net
+# The branch's nets are kept from every later repair. On the fifth pass's first tree, the clock net repair after the
+# late-gate moves put a repeater between the root and the northern group only, and on the global routes the
+# northern lanes' pins came out 55 to 95 ps after the southern ones.
+foreach net [$block getNets] {
+    if {[regexp {^lane_clock_(pair|group)_[0-9]+_net$|^lane_clock_root_net$} [$net getName]]} { $net setDoNotTouch 1 }
+}
 set root_x $branch_x
 global_connect
 set delay_master [[ord::get_db] findMaster $lane_delay_buffer]
@@ -510,7 +512,6 @@ while {1} {
     set buffer [odb::dbInst_create $block $delay_master lane_clock_delay_$delay_buffers]
     set net [odb::dbNet_create $block lane_clock_delay_${delay_buffers}_net]
     $net setSigType CLOCK
-    $net setDoNotTouch 1
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     [$lane_root findITerm A] disconnect
@@ -520,6 +521,9 @@ while {1} {
     set feed $net
     incr delay_buffers
     estimate_parasitics -placement
+}
+foreach net [$block getNets] {
+    if {[string match lane_clock_delay_*_net [$net getName]]} { $net setDoNotTouch 1 }
 }
 global_connect
 
