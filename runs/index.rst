@@ -207,6 +207,15 @@ views, so they are estimates.
      - 0
      - 0
      - 5,276
+   * - ``top_pass5`` (first attempt)
+     - top
+     - global route, stopped in detailed route
+     - -123.7
+     - -3,181
+     - -146.4 (SS)
+     - 0
+     - –
+     - 105,514 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -230,4 +239,6 @@ The root clock gates that the idle-power split called for are in "Root clock
 gates for the top's idle power", with an estimate of their effect and the
 changes after their design review.
 The lane's fifth pass, with its new tree and constraints, is in "Fifth full
-pass of the lane".
+pass of the lane", and the top's fifth pass, with the idle power of the root
+gates on its first global route, in "Fifth pass of the top, to global
+route".

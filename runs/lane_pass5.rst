@@ -131,9 +131,11 @@ apply. Figures, also in ``runs/signoff.csv``: setup slack +4.6 ps, hold slack
 +5.4 ps, power 9.49 mW, 280,915 um of wire, 15 exceptions covering 899
 endpoints. Notes as the tool gave them: the equivalence proof rests two of
 24,589 compare points (``u_align_buffer.shadowed_by[0][0]`` and ``[0][3]``)
-on 20,000 random cycles; the mutants check passed with survivors 3, 16 and
-30 listed (a link hold register, the core gate's latch and a sequencer reset
-condition, each stuck at 1).
+on 20,000 random cycles; the mutants check passed (27 of 30, 19 of 20
+control) with survivors 3, 16 and 30 listed (a link hold register, the core
+gate's latch and a sequencer reset condition, each stuck at 1) and 91 among
+the control mutants (the alignment buffer's ``run`` stuck at 1); coverage
+99.0% of lines and 98.6% of branches.
 
 Own checks and scan shift
 -------------------------

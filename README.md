@@ -9,21 +9,24 @@ in ASAP7 at 1.122 GHz as eight copies of one hardened lane partition
 (`spy_lane`) beside a top (`castres_spy`) that holds the AXI4-Lite register
 file, capture arming, mismatch merge and all 18 SRAMs.
 
-![spy_lane routed, fourth pass](runs/images/spy_lane_pass4_final.png)
+![spy_lane routed, fifth pass](runs/images/spy_lane_pass5_final.png)
 
 ![castres_spy routed, fourth pass](runs/images/castres_spy_pass4_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to GDS
-with the project's own flow. The lane is **SIGNOFF PASS**: its fourth pass,
-with two launch flip-flops swapped to their RVT flavour after routing, passed
-all 27 checks that apply (`runs/lane_pass4_eco.rst`). The top's latest
+with the project's own flow. The lane is **SIGNOFF PASS**: its fifth pass,
+rebuilt from the floor plan with its new clock tree and constraints and with
+three threshold swaps after routing, passed all 27 checks that apply
+(`runs/lane_pass5.rst`). The top's latest
 sign-off run is of its fourth pass, built at commit `32a9300` with the
 post-route patch: **SIGNOFF FAIL** (`runs/top_pass4.rst`). It misses setup
 at SS by 20.2 ps on four endpoints, hold at FF by 14.6 ps on 28 and the slew
 limit on 32 pins at SS. Sign-off's clocks check passes, and the project's
-flat clock targets are missed. The flow and the RTL on main have moved on
-since that run (the lane's new tree and constraints, the top's SLVT tree and
-root clock gates), and neither level has been built from them.
+flat clock targets are missed. The top's fifth pass, on the lane's fifth-pass
+views with the root clock gates and the SLVT tree, has reached global route
+and no further (`runs/top_pass5.rst`): its tree, balanced on placement
+parasitics, spread out on the global routes, and the tree stage was changed
+for a second attempt.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -38,25 +41,47 @@ SRAMs' typical-only views.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +7.8 ps after extraction | -20.2 ps on 4 endpoints after the post-route patch (missed) | lane_pass4_eco, top_pass4 |
-| hold | every corner and mode | +0.9 ps at FF, func and shift | -14.6 ps at FF on 28 endpoints (missed), +5.7 ps at TT, +17.9 ps at SS | lane_pass4_eco, top_pass4 |
+| core_clk setup | 0.891 ns | +4.6 ps after extraction | -20.2 ps on 4 endpoints after the post-route patch (missed) | lane_pass5, top_pass4 |
+| hold | every corner and mode | +5.4 ps at FF, func and shift | -14.6 ps at FF on 28 endpoints (missed), +5.7 ps at TT, +17.9 ps at SS | lane_pass5, top_pass4 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 on the fourth pass, 32,466 with the root gates | lane_pass4, rtl_freeze, top_idle_gating |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 3.35% | 3.93% | lane_pass4_eco, top_pass4 |
-| skew | 80 ps in a lane, 100 ps flat | core 47.7 ps, lnk 22.6 ps | core_clk 356.0 ps flat at SS (missed) | lane_pass4_eco, top_pass4 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 302.6 ps | core 871.8 ps flat at SS (missed), axi 646.1 ps | lane_pass4_eco, top_pass4 |
-| hold-repair area | 8% lane, 10% top | 2.85% at every corner and mode | 5.57% at every corner and mode | lane_pass4_eco, top_pass4 |
-| idle power | at most 15% of full load | 8.4% at TT | 99.4% at TT on the third pass, 10.446 of 10.505 mW (missed); the root gates are not measured yet | lane_pass4_eco, top_pass3_extract |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.278%, VSS 0.284% | VDD 1.636%, VSS 1.529%; with the lane's, 1.914% and 1.813% | lane_pass4_eco, top_pass4 |
-| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass4_eco, top_pass4 |
-| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | lane_pass4_eco, top_idle_gating |
+| SLVT share | at most 32% | 7.57% | 3.93% | lane_pass5, top_pass4 |
+| skew | 80 ps in a lane, 100 ps flat | core 48.1 ps, lnk 26.3 ps | core_clk 356.0 ps flat at SS (missed) | lane_pass5, top_pass4 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.9 ps, core 281.6 ps | core 871.8 ps flat at SS (missed), axi 646.1 ps | lane_pass5, top_pass4 |
+| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 5.57% at every corner and mode | lane_pass5, top_pass4 |
+| idle power | at most 15% of full load | 9.3% at TT | 98.9% at TT with the root gates, 6.455 of 6.526 mW, on the fifth pass's global-route estimate (missed; 99.4% on the third pass) | lane_pass5, top_pass5 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.337%, VSS 0.285% | VDD 1.636%, VSS 1.529%; with the lane's, 1.914% and 1.813% | lane_pass5, top_pass4 |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass5, top_pass4 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | lane_pass5, top_idle_gating |
 | mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | bench, top_idle_gating |
-| scan shift | every chain flushes | 8 of 8 | 8 of 8 on the third pass (8,715 to 8,724 stages) | lane_pass4, top_pass3_extract |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 25 checks pass, slack and electrical open on their rows, clocks failed on its stale row and levels on the lane GDS's new hash, which passed alone after the lane's sign-off was run again (not signed off) | lane_pass4_eco, top_pass4 |
+| scan shift | every chain flushes | 8 of 8 | 8 of 8 on the third pass (8,715 to 8,724 stages) | lane_pass5, top_pass3_extract |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 25 checks pass, slack and electrical open on their rows, clocks failed on its stale row and levels on the lane GDS's new hash, which passed alone after the lane's sign-off was run again (not signed off) | lane_pass5, top_pass4 |
 
 ## Status
 
+* **Lane, fifth pass.** Rebuilt from its floor plan with the new tree and
+  constraints: `core_clk` insertion 281.6 ps at SS after extraction (418 ps on
+  the fourth pass), setup +4.6 ps, hold +5.4 ps at FF. Its first sign-off run
+  failed electrical by one pin (322.0 ps of slew against 320 ps at the end of
+  an 80 um scan link); the link's driving flop takes the SLVT flavour after
+  routing, and the second run gave **SIGNOFF PASS**. Own checks pass:
+  hold-repair area 1.64%, SLVT 7.57%, idle power 9.3%, drop 0.337% / 0.285%;
+  scan shift flushes all eight chains (`runs/lane_pass5.rst`).
+* **Top, fifth pass, to global route.** The lanes' insertion in the tree
+  stage was read from the wrong pin of the lane view (one Tcl expression over
+  the whole file matched `lnk_clk`'s latest path), so the fourth pass's lane
+  branch was built 47 ps late; that is fixed. The tree stage now judges each
+  root gate on every register below it (design review row 22) and reports
+  every gated group's offset. Wide nets are split before global route (10
+  nets, 41 buffers), and the test controls are freed for every electrical
+  repair. The first attempt's global route read setup -123.7 ps (TNS -3,181)
+  and hold -146.4 ps at SS: the tree's clock wires in the spine read 2.4
+  times the placement estimate, a late gate moved 124 um made the readback's
+  registers 115 ps late, and a repair repeater on one half of the lane branch
+  put the northern lanes up to 95 ps after the southern ones. The second
+  attempt, with long moves undone and the lane branch kept from repairs, was
+  running when this was written (`runs/top_pass5.rst`).
 * **Top sign-off, fourth pass.** `signoff run signoff/castres_spy.toml -j 12
   --record` on the fourth pass's outputs (2 h 29 min): **SIGNOFF FAIL** (not
   signed off). 25 checks pass, among them drc, lvs, routing, equiv,
@@ -80,21 +105,18 @@ SRAMs' typical-only views.
   -20.2 ps and hold at FF from -88.9 ps (750 endpoints under 2 ps) to
   -14.6 ps (28 under 0), and routed with no violations in 15 iterations
   (`runs/top_pass4.rst`).
-* **Clock trees for the next pass.** The floorplan document now shares the
-  595 ps of flat `core_clk` insertion as 50 ps to the root, 220 ps of trunk,
-  300 ps in the lane and 25 ps of margin. The lane's tree in SLVT cells,
-  without dummy loads and with its root gate beside the port, went from
-  413.9 to 279.1 ps at the tree stage (`runs/lane_tree_trials.rst`). The
-  top's tree in SLVT cells took the registers' mean arrival from 577.4 to
-  460.3 ps, but the lanes on their old views then arrive 115 ps later
-  (`runs/top_tree_slvt_trial.rst`). Both are in the flow and neither has been
-  routed.
+* **Clock trees.** The floorplan document shares the 595 ps of flat
+  `core_clk` insertion as 50 ps to the root, 220 ps of trunk, 300 ps in the
+  lane and 25 ps of margin. The lane's tree in SLVT cells, without dummy
+  loads and with its root gate beside the port, is routed in the lane's fifth
+  pass (281.6 ps at SS, `runs/lane_pass5.rst`). The top's tree in SLVT cells
+  (`runs/top_tree_slvt_trial.rst`) reached global route in the top's fifth
+  pass, where it spread out (above).
 * **Lane constraints.** The lockup latches' crossing is bounded in mode func
   (`runs/lane_lockup_bound.rst`), and the lane's crossings have no hold check
   in mode shift, with a proof that every endpoint is a scan flop's D pin held
   off by `scan_en` (`make check-shift-crossings`,
-  `runs/lane_shift_crossings.rst`). Run on the third pass, flat hold came to
-  the top's own figures in both modes.
+  `runs/lane_shift_crossings.rst`). Both are in the lane's fifth pass.
 * **Own checks** read sign-off's Liberty copies at both levels, so mode shift
   times the registers behind clock gates.
 * **Top root gates.** 36 gates on `core_clk` now stop the north status
@@ -107,10 +129,11 @@ SRAMs' typical-only views.
   difference. Scaled from the third pass's rows, the top should draw about
   5.4 mW in idle instead of 10.446 mW, but about as much under the workload,
   which leaves these groups idle too, so its idle share stays near 100%. This
-  is an estimate for the next layout pass to measure
-  (`runs/top_idle_gating.rst`). Row 22, leaf gates that synthesis nests
-  behind the root gates, is open in the tree stage. The top now synthesizes
-  to 32,466 cells.
+  was an estimate; on the fifth pass's first global route the top drew
+  6.455 mW idle against 6.526 mW under the workload, 98.9%
+  (`runs/top_idle_gating.rst`, `runs/top_pass5.rst`). Row 22, leaf gates
+  that synthesis nests behind the root gates, is now handled in the tree
+  stage. The top synthesizes to 32,466 cells.
 * **Hold by class** and **idle power by group** are measured on the third
   pass (`make hold-classes`, `make idle-power-groups-top`;
   `runs/hold_classes.rst`, `runs/top_idle_power.rst`).
@@ -163,7 +186,7 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,076 s in a clean clone with an empty HOME).
+a time (1,138 s in a clean clone with an empty HOME at commit `a1d599f`).
 
 ## Layout
 
