@@ -225,15 +225,17 @@ for {set group 0} {$group < 2} {incr group} {
     lappend group_inputs [list $y [$buffer findITerm A]]
 }
 set root_y [expr {([lindex $group_inputs 0 0] + [lindex $group_inputs 1 0]) / 2}]
-set lane_root [add_clock_buffer lane_clock_root $clock_root_buffer $branch_x $root_y \
-    [list [lindex $group_inputs 0 1] [lindex $group_inputs 1 1]]]
-[$lane_root findITerm A] connect $core_net
-# The branch's nets are kept from every later repair. On the fifth pass's first tree, the clock net repair after the
-# late-gate moves put a repeater between the root and the northern group only, and on the global routes the
+# Each arm from the root to a group gets a repeater halfway. On the fifth pass's first tree the arms were about
+# 200 um long, and the clock net repair put a repeater on the northern arm only, so that on the global routes the
 # northern lanes' pins came out 55 to 95 ps after the southern ones.
-foreach net [$block getNets] {
-    if {[regexp {^lane_clock_(pair|group)_[0-9]+_net$|^lane_clock_root_net$} [$net getName]]} { $net setDoNotTouch 1 }
+set arm_inputs {}
+for {set group 0} {$group < 2} {incr group} {
+    set arm_y [expr {([lindex $group_inputs $group 0] + $root_y) / 2}]
+    set arm [add_clock_buffer lane_clock_arm_$group $lane_group_buffer $branch_x $arm_y [list [lindex $group_inputs $group 1]]]
+    lappend arm_inputs [$arm findITerm A]
 }
+set lane_root [add_clock_buffer lane_clock_root $clock_root_buffer $branch_x $root_y $arm_inputs]
+[$lane_root findITerm A] connect $core_net
 set root_x $branch_x
 global_connect
 set delay_master [[ord::get_db] findMaster $lane_delay_buffer]
@@ -418,6 +420,11 @@ foreach entry [lsort -real -index 1 $gates] {
 if {[llength $late_lines]} {
     repair_clock_nets
     estimate_parasitics -placement
+}
+# The branch's nets are then kept from every later repair, so that its two halves stay alike (repair_clock_nets
+# stops on a net so marked, RSZ-3006, so the mark comes after it).
+foreach net [$block getNets] {
+    if {[regexp {^lane_clock_(pair|group|arm)_[0-9]+_net$|^lane_clock_root_net$} [$net getName]]} { $net setDoNotTouch 1 }
 }
 set register_arrival [mean_arrival $register_pins]
 
