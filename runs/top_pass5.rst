@@ -197,7 +197,25 @@ Second attempt
 
 The tree stage now undoes a late-gate move that does not take its group at
 least half a delay step nearer its reference, and takes no feed farther than
-40 um; the lane branch's nets are kept from every later repair; and the nets
-that the stage creates are named apart from their buffers (the rename after
-routing did this before, so a netlist of an earlier stage did not simulate in
-Verilator). The pass runs again from the stitch stage.
+40 um. Each arm of the lane branch from its root to a group gets a repeater
+halfway (the arms were about 200 um long), and the branch's nets are then
+kept from every later repair. The nets that the stage creates are named
+apart from their buffers (the rename after routing did this before, so a
+netlist of an earlier stage did not simulate in Verilator). Two starts of
+this attempt stopped in the tree stage, on a pin connected to a net already
+marked for no repair (ODB-0373) and on the clock-net repair, which stops on
+such a net (RSZ-3006); both are mended on main. The pass ran again from the
+stitch stage.
+
+Tree stage (498 s): registers' mean 512.0 ps at SS on placement parasitics,
+lanes 531.0 ps after one delay buffer, 11 gate delay buffers, 206 leaf delay
+buffers on 59 leaves. Of 49 late gates, 34 moved, each within 40 um and each
+nearer its mean than before (the largest, 102.4 ps late, to -52.3 ps); 5
+moves were undone, where the nearest earlier buffer was a whole tree level
+ahead (a gate 18.6 ps late would have come out 110.1 ps early); 10 had no
+earlier buffer within 40 um, among them the gate behind the divider that the
+first attempt moved 91 um (155.4 ps late). Its group is now the latest, at
++99.4 ps against the ``axi_clk`` registers' mean; 41 groups stand more than
+15 ps off their clock's mean, the earliest at -30.4 ps. After the stage's
+repair: setup +40.4 ps and hold +5.4 ps at SS, ``core_clk`` 577.4 / 247.4 ps
+of insertion / skew at SS.
