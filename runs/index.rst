@@ -216,6 +216,15 @@ views, so they are estimates.
      - 0
      - –
      - 105,514 with macros
+   * - ``top_pass5`` (second attempt)
+     - top
+     - global route
+     - -96.3
+     - -818
+     - -64.7 (SS)
+     - 0
+     - –
+     - 105,520 with macros
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,

@@ -219,3 +219,58 @@ first attempt moved 91 um (155.4 ps late). Its group is now the latest, at
 15 ps off their clock's mean, the earliest at -30.4 ps. After the stage's
 repair: setup +40.4 ps and hold +5.4 ps at SS, ``core_clk`` 577.4 / 247.4 ps
 of insertion / skew at SS.
+
+The FF hold stage left +11.5 ps at FF (``core_clk`` 388.4 / 168.8 ps at FF).
+Before the first global route the wide-net split took 7 nets on 105
+endpoints, with 26 buffers. Global route: no overflow (14.8% of the tracks;
+M3 19.1%). On the last global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, global routes)
+     - Fourth pass
+     - Fifth, first attempt
+     - Fifth, second attempt
+   * - setup WNS / TNS (ps)
+     - -123.0 / -10,322
+     - -123.7 / -3,181
+     - -96.3 / -818
+   * - hold WNS / TNS (ps)
+     - -99.9 / -711
+     - -146.4 / -22,166
+     - -64.7 / -1,312
+   * - core_clk insertion / skew (ps)
+     - 730.5 / 232.2
+     - 764.4 / 369.6
+     - 692.4 / 316.9
+   * - axi_clk insertion / skew (ps)
+     - 1,259.7 / 257.4
+     - 1,094.1 / 293.4
+     - 1,131.7 / 371.9
+   * - registers' clock arrivals, mean / 10th-90th percentile / latest (ps)
+     - –
+     - 615.9 / 572.5-669.1 / 764.4
+     - 585.9 / 544.4-631.6 / 742.3
+   * - lanes' ``core_clk`` pins (ps)
+     - –
+     - 319 to 415
+     - 348 to 393
+
+On placement parasitics the same database reads a mean of 507.9 ps and a
+10th-90th percentile of 483.7 to 536.2 ps, so the tree still spreads and
+grows by about 80 ps on the global routes. The worst setup paths run from
+the readback's ``op_wdata`` registers, clocked at 647 ps behind the
+readback's nested gate (51.3 ps late, no earlier buffer within 40 um), to
+the input spies' write-data stages in the south (``u_ispy6``, -96.3 ps),
+through about 650 ps of buffered wire; the next group runs from the north
+status copies into ``acc_rdata`` (-58.2 ps). The worst hold endpoints are
+between output-spy dword registers (-64.7 ps).
+
+Global route is not met, and the detailed route was started on this database
+so that its result is in the build folder for the next step; it had not
+ended when this record was written. The tree's balance on placement
+parasitics is the cause that remains: the next step is to time the tree's
+balancing on estimates that match the routed clock nets (the clock nets
+routed globally inside the tree stage) rather than to patch its result after
+routing.

@@ -80,8 +80,12 @@ SRAMs' typical-only views.
   times the placement estimate, a late gate moved 124 um made the readback's
   registers 115 ps late, and a repair repeater on one half of the lane branch
   put the northern lanes up to 95 ps after the southern ones. The second
-  attempt, with long moves undone and the lane branch kept from repairs, was
-  running when this was written (`runs/top_pass5.rst`).
+  attempt, with long moves undone and the lane branch repeated on both arms
+  and kept from repairs, read setup -96.3 ps (TNS -818) and hold -64.7 ps
+  (TNS -1,312) at SS on its global routes, `core_clk` 692.4 / 316.9 ps, lane
+  pins within 44 ps of each other (`runs/top_pass5.rst`). The tree, balanced
+  on placement parasitics, still grows by about 80 ps on the global routes;
+  it is not routed in detail yet.
 * **Top sign-off, fourth pass.** `signoff run signoff/castres_spy.toml -j 12
   --record` on the fourth pass's outputs (2 h 29 min): **SIGNOFF FAIL** (not
   signed off). 25 checks pass, among them drc, lvs, routing, equiv,
