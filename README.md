@@ -16,8 +16,8 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 The design is **not signed off**. Both levels have been taken from RTL to GDS
 with the project's own flow. The lane is **SIGNOFF PASS**: its fifth pass,
 rebuilt from the floor plan with its new clock tree and constraints and with
-three threshold swaps after routing, passed all 27 checks that apply
-(`runs/lane_pass5.rst`). The top's latest
+three threshold swaps after routing (lane flow as at commit `1789333`),
+passed all 27 checks that apply (`runs/lane_pass5.rst`). The top's latest
 sign-off run is of its fourth pass, built at commit `32a9300` with the
 post-route patch: **SIGNOFF FAIL** (`runs/top_pass4.rst`). It misses setup
 at SS by 20.2 ps on four endpoints, hold at FF by 14.6 ps on 28 and the slew
@@ -25,8 +25,9 @@ limit on 32 pins at SS. Sign-off's clocks check passes, and the project's
 flat clock targets are missed. The top's fifth pass, on the lane's fifth-pass
 views with the root clock gates and the SLVT tree, has reached global route
 and no further (`runs/top_pass5.rst`): its tree, balanced on placement
-parasitics, spread out on the global routes, and the tree stage was changed
-for a second attempt.
+parasitics, spreads out on the global routes. After the tree stage's fixes
+the second attempt's global route, built at commit `13907e8`, misses setup
+by 96.3 ps and hold by 64.7 ps at SS.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
