@@ -8,8 +8,10 @@ in SLVT cells ("Top clock tree in SLVT cells"), the tree stage's fix of
 design review row 22, the lanes' insertion read from the lane view's own
 ``core_clk`` group, the test controls freed for every electrical repair, and
 the wide nets split before global routing. ``make top-finish``, eight threads
-to placement and twelve from the stitch on. Neither attempt below was routed
-in detail; the pass has no GDS and no sign-off run.
+to placement and twelve from the stitch on. The first attempt's files are
+those of commit ``8d827e6``, the second attempt's those of ``13907e8``.
+Neither attempt below was routed in detail by the time of this record; the
+pass has no GDS and no sign-off run.
 
 Lane insertion in the branch
 ----------------------------
