@@ -128,7 +128,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/routed.hash
 	@cat $(TOP_DIR)/reports/routed.txt
 # POST-ROUTE STAGES
 # Threshold swaps at the slow corner, with no routing (flow/top_eco.tcl), on the routed wires' extraction, made in a
-# session of its own (flow/extract.tcl). Then the patch (flow/top_eco_patch.tcl): clock leaves, slew repair and
+# session of its own (flow/extract.tcl). Then the patch (flow/top_eco_patch.tcl): port registers' clocks, clock leaves, slew repair and
 # hold chains from single-corner lists (flow/top_eco_list.tcl), legalized, and routed again on the kept guides.
 # Two rounds (flow/top_eco_settings.tcl, ROUNDS): the first from the routed database to eco1, the second from eco1 to
 # eco2, which is then the post-route stages' result, eco.odb.
@@ -136,6 +136,8 @@ define top_eco_round
 	$(call top_stage,eco$(1)_rc,env $(TOP_ENV) EXTRACT_STAGE=$(2) $(OPENROAD) flow/extract.tcl)
 	$(call top_stage,eco$(1)_swap,env $(TOP_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/top_eco.tcl)
 	@cat $(TOP_DIR)/reports/eco$(1)_swap.txt
+	$(call top_stage,eco$(1)_port_clock,env $(TOP_ENV) ECO_ROUND=$(1) ECO_LIST=port_clock $(OPENROAD) flow/top_eco_list.tcl)
+	@grep '^#' $(TOP_DIR)/reports/eco$(1)_port_clock.txt
 	$(call top_stage,eco$(1)_clock_slew,env $(TOP_ENV) ECO_ROUND=$(1) ECO_LIST=clock_slew $(OPENROAD) flow/top_eco_list.tcl)
 	$(call top_stage,eco$(1)_hold_func,env $(TOP_ENV) ECO_ROUND=$(1) ECO_LIST=hold_func $(OPENROAD) flow/top_eco_list.tcl)
 	$(call top_stage,eco$(1)_hold_shift,env $(TOP_ENV) ECO_ROUND=$(1) ECO_LIST=hold_shift $(OPENROAD) flow/top_eco_list.tcl)

@@ -10,9 +10,12 @@
 #                          paths under eco_wide_slack_ps, in reports/eco_wide_nets.txt;
 #   clock_slew             at TT in mode func, the corner of sign-off's clock-pin slew limit, every register clock
 #                          pin whose slew is over eco_clock_slew_select_ps, as 'pin slew_ps', in
-#                          reports/eco_clock_slew.txt.
+#                          reports/eco_clock_slew.txt;
+#   port_clock             at SS in mode func, the port registers' clock groups and delay chains
+#                          (flow/top_eco_settings.tcl, PORT REGISTER CLOCKS), as 'late gate' and 'early pin cells',
+#                          in reports/eco_port_clock.txt. It comes before the others, which make its change first.
 # Each file name takes the round's tag in place of 'eco' (flow/top_eco_settings.tcl, ROUNDS), and each round reads
-# its own input and extraction. The clock slew list comes first. The patch session (flow/top_eco_patch.tcl) reads all four.
+# its own input and extraction. The port clock list comes first, then the clock slew list. The patch session (flow/top_eco_patch.tcl) reads all four.
 source flow/finish.tcl
 source flow/checks.tcl
 source flow/top_eco_settings.tcl
@@ -23,7 +26,8 @@ switch -- $list {
     hold_shift { set corner ff; set mode shift }
     setup { set corner ss; set mode func }
     clock_slew { set corner tt; set mode func }
-    default { error "ECO_LIST is '$list', not hold_func, hold_shift, setup or clock_slew" }
+    port_clock { set corner ss; set mode func }
+    default { error "ECO_LIST is '$list', not hold_func, hold_shift, setup, clock_slew or port_clock" }
 }
 load_corners [list $corner]
 if {[llength [sta::scenes]] != 1} { error "[llength [sta::scenes]] scenes loaded, not $corner alone" }
@@ -39,9 +43,143 @@ if {$mode eq "func"} {
         set_case_analysis 1 [get_pins [get_full_name $inst]/SE]
     }
 }
-read_spef $out/$eco_input.spef
+if {$list eq "port_clock"} {
+    read_spef $out/$eco_input.spef
+} else {
+    set port_clock_lines [port_clock_edit $out/reports/${eco_tag}_port_clock.txt]
+    port_clock_parasitics $out/$eco_input.spef
+    puts [join $port_clock_lines \n]
+}
 
-if {$list eq "clock_slew"} {
+if {$list eq "port_clock"} {
+    # Each clock's port registers against the mean of all its registers, before any change.
+    set registers [port_clock_registers]
+    if {[dict size $registers] == 0} { error "port clock list: no port registers" }
+    set means [clock_register_means]
+    set comments {}
+    set late {}
+    set late_clock [dict create]
+    set early {}
+    dict for {clock pins} $registers {
+        set bar [expr {$eco_port_bar_fraction * [get_property [get_clocks $clock] period]}]
+        set mean [dict get $means $clock]
+        set worst 0.0
+        foreach name $pins {
+            set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+            if {$offset > $eco_port_select * $bar} {
+                set gate [clock_gate_above [get_pins $name]]
+                if {$gate eq "" || [lsearch -exact $late $gate] >= 0} continue
+                set roots [get_pins -of_objects [get_nets -of_objects \
+                    [get_pins -of_objects [get_cells $gate] -filter "direction == output"]] -filter "direction == input"]
+                set buffers {}
+                if {[llength $roots] == 1 && [string match BUF* [get_property [get_cells -of_objects $roots] ref_name]] && \
+                        [llength [clock_sinks_below [get_pins -of_objects [get_cells -of_objects $roots] \
+                        -filter "direction == output"] buffers]] <= $eco_port_group_max} {
+                    lappend late $gate
+                    dict set late_clock $gate $clock
+                    lappend comments [format "# %s: %s %+.1f ps late, its gate %s clocked again" $clock $name $offset $gate]
+                } else {
+                    lappend comments [format "# %s: %s %+.1f ps late, its gate %s left (no single root buffer, or over %d sinks)" \
+                        $clock $name $offset $gate $eco_port_group_max]
+                }
+            } elseif {$offset < -$eco_port_select * $bar} {
+                lappend early $name
+            }
+        }
+        lappend comments [format "# %s: %d port registers, mean of all registers %.1f ps, bar %.1f ps, worst %+.1f ps" \
+            $clock [llength $pins] $mean $bar $worst]
+    }
+    # The late groups' change moves the means; each early register then takes delay cells, one at a time, until it
+    # stands within eco_port_select of the bar again, or as near as eco_port_delay_max cells bring it.
+    set file $out/reports/${eco_tag}_port_clock.txt
+    set channel [open $file w]
+    puts $channel [join [lmap gate $late { list late $gate 0 }] \n]
+    close $channel
+    set edit_lines [port_clock_edit $file]
+    port_clock_parasitics $out/$eco_input.spef
+    # Delay cells go ahead of each group's root buffer one at a time while the clock's widest port register offset
+    # narrows; the first that widens it is taken out again.
+    set lines {}
+    foreach gate $late {
+        set clock [dict get $late_clock $gate]
+        set pins [dict get $registers $clock]
+        set gate_net [get_nets -of_objects [get_pins -of_objects [get_cells $gate] -filter "direction == output"]]
+        set root_in [get_pins -of_objects $gate_net -filter "direction == input"]
+        set best [port_clock_spread $pins $clock]
+        set first $best
+        set count 0
+        lassign [eco_pin_place $root_in] x y
+        while {$count < $eco_port_delay_max} {
+            insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $root_in -location [list $x $y] \
+                -buffer_name eco_port_trial_[incr ::port_trial] -net_name eco_port_trial_net_$::port_trial
+            set now [port_clock_spread $pins $clock]
+            if {$now < $best} {
+                set best $now
+                incr count
+                continue
+            }
+            # Undone in the database: the root buffer goes back to the cell's input net.
+            set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $root_in] -filter "direction == output"]]
+            set inst [eco_db_inst $cell]
+            set input_net [[eco_db_iterm [get_pins -of_objects $cell -filter "direction == input"]] getNet]
+            set output_net [[eco_db_iterm [get_pins -of_objects $cell -filter "direction == output"]] getNet]
+            set root_iterm [eco_db_iterm $root_in]
+            $root_iterm disconnect
+            $root_iterm connect $input_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            break
+        }
+        lappend lines [list late $gate $count]
+        lappend comments [format "# %s: group %s, widest port register offset %.1f ps after the new leaves, %d delay cells ahead of its root, then %.1f ps" \
+            $clock $gate $first $count $best]
+    }
+    set means [clock_register_means]
+    foreach name $early {
+        set pin [get_pins $name]
+        set clock [get_full_name [get_property $pin clocks]]
+        set bar [expr {$eco_port_bar_fraction * [get_property [get_clocks $clock] period]}]
+        set mean [dict get $means $clock]
+        set before [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {$before >= -$eco_port_select * $bar} {
+            lappend comments [format "# %s: %s %+.1f ps after the groups' change, left" $clock $name $before]
+            continue
+        }
+        lassign [eco_pin_place $pin] x y
+        set count 0
+        set offset $before
+        while {$offset < -$eco_port_select * $bar / 2.0 && $count < $eco_port_delay_max} {
+            incr count
+            insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $pin -location [list $x $y] \
+                -buffer_name eco_port_trial_[incr ::port_trial] -net_name eco_port_trial_net_$::port_trial
+            set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        }
+        lappend lines [list early $name $count]
+        lappend comments [format "# %s: %s %+.1f ps, %d delay cells, then %+.1f ps (new nets unextracted)" \
+            $clock $name $before $count $offset]
+    }
+    set means_after [clock_register_means]
+    dict for {clock pins} $registers {
+        set mean [dict get $means_after $clock]
+        set worst 0.0
+        set worst_name ""
+        foreach name $pins {
+            set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+            if {abs($offset) > abs($worst)} { set worst $offset; set worst_name $name }
+        }
+        lappend comments [format "# %s: after the change, mean %.1f ps, worst port register %s %+.1f ps (new nets estimated)" \
+            $clock $mean $worst_name $worst]
+    }
+    set channel [open $file w]
+    puts $channel "# func at SS: port registers beyond $eco_port_select of sign-off's bar ($eco_port_bar_fraction of the period) from their clock's mean"
+    puts $channel [join $comments \n]
+    if {[llength $lines]} { puts $channel [join $lines \n] }
+    close $channel
+    puts [join $comments \n]
+    puts [join $edit_lines \n]
+    puts "eco port_clock list: [llength $late] groups, [llength $lines] lines"
+} elseif {$list eq "clock_slew"} {
     set lines {}
     set checked 0
     # Standard-cell registers only. A leaf in front of a lane's or an SRAM's clock pin would shift it against the

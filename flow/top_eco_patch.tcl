@@ -1,5 +1,6 @@
 # POST-ROUTE PATCH OF THE TOP
 # On the swapped top (flow/top_eco.tcl), with the routed wires' own extraction (flow/extract.tcl):
+#   PORT    the port registers' clock groups and delay chains (flow/top_eco_settings.tcl, PORT REGISTER CLOCKS);
 #   CLOCK   a leaf buffer beside the register clock pins on the clock-slew list (flow/top_eco_list.tcl), one for each
 #           clock net that they share, for the sinks that stand far from their leaf (the third pass: 34 pins over
 #           sign-off's 60 ps at TT, the reset synchronizers at the die's north-west corner);
@@ -58,6 +59,12 @@ foreach inst [$block getInsts] {
 
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
+
+# PORT REGISTER CLOCKS
+# The port clock list's change (flow/top_eco_settings.tcl, PORT REGISTER CLOCKS), as every list made it. The new
+# nets stay without parasitics here, as the patch's other new nets do: no slack is judged in this session, and the
+# placement estimate would take the place of the extraction for every net in repair_design and the repeater step.
+set port_clock_lines [port_clock_edit $out/reports/${eco_tag}_port_clock.txt]
 
 # LISTS
 proc read_list {file} {
@@ -318,6 +325,7 @@ set lines [list \
     "hold_endpoints     [dict size $hold]" \
     "hold_cells         $hold_cells ($hold_short endpoints short of the target, setup bound)" \
     "new_cells          $new_cells" \
+    "port_clock_changes [llength $port_clock_lines]" \
     "clock_leaves       $clock_leaves ($clock_skipped listed pins left, short of launch slack)" \
     "wide_nets_split    $split_nets, with $split_cells buffers" \
     "nets_changed       $rerouted ($removed removed), routed again globally" \
@@ -326,7 +334,7 @@ set lines [list \
     "router_violations  $violations" \
     "antenna_nets       $antenna_nets"]
 set channel [open $out/reports/${eco_tag}.txt w]
-puts $channel [join [concat $lines $clock_leaf_lines $split_lines $repeater_lines $hold_lines] \n]
+puts $channel [join [concat $lines $port_clock_lines $clock_leaf_lines $split_lines $repeater_lines $hold_lines] \n]
 close $channel
 puts [join $lines \n]
 write_stage $eco_tag

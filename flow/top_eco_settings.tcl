@@ -77,3 +77,244 @@ set eco_wide_cell BUFx6f_ASAP7_75t_L
 # behind weak drivers (BUFx2 placement buffers, SDFHx2 outputs, a NAND2x1) on routed wires far longer than their
 # estimate, up to 472 ps of slew.
 set eco_slew_repeater_cell BUFx6f_ASAP7_75t_L
+
+# PORT REGISTER CLOCKS
+# Sign-off's clocks check holds each register on the paths of the ports that are timed against a clock's mean
+# arrival (constraints/castres_spy.func.sdc, at_mean_arrival) within 5% of that clock's period of the mean of all
+# the clock's registers, at every corner. On the fifth pass, at SS: axi_clk's write capture stage (acc_wdata,
+# acc_addr and acc_wstrb, 50 registers behind one clock gate) stood 132.7 ps after the mean (bar 89.1 ps), since the
+# gate stands at y 561 um between its registers' two clusters (y 420 and 703 um) and the tree builder's branches to
+# them ran 70 um east and back (three buffers and two long-wire repeaters in series, then the first round's leaves);
+# core_clk's tc_irq, at the die's north-west corner on a repeater of its own, stood 121.4 ps before the mean (bar
+# 44.55 ps), and the divider's phase register about 72 ps before it.
+# The port_clock list (flow/top_eco_list.tcl, at SS) names, for each port register beyond eco_port_select of the bar:
+#   late   the clock gate above it, whose whole group is clocked again from the gate's own root buffer, by one leaf
+#          buffer at the centre of each cluster of its registers (within eco_port_cluster_um), with the old branch
+#          buffers removed, and as many eco_port_delay_cell ahead of the root buffer as centre the clock's port
+#          registers on its mean (the fifth pass: the group alone then brought axi_clk's mean 49 ps earlier, and the
+#          read data registers to 88 ps after it, against the bar of 89.1 ps);
+#   early  a chain of eco_port_delay_cell on its clock pin, as many as bring it to the mean after the late groups'
+#          change, at most eco_port_delay_max.
+# Every later list and the patch make the same change (port_clock_edit); in the lists the new nets then take the
+# placement estimate under the extraction (port_clock_parasitics).
+set eco_port_clock_ports {tc_arm tc_crossing_zero tc_irq axi_phase s_axi_*}
+set eco_port_bar_fraction 0.05
+set eco_port_select 0.6
+set eco_port_group_max 128
+set eco_port_cluster_um 40
+set eco_port_leaf_cell BUFx12f_ASAP7_75t_SL
+set eco_port_delay_cell BUFx2_ASAP7_75t_L
+set eco_port_delay_max 8
+
+proc eco_db_inst {cell} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL"} { error "no instance [get_full_name $cell] in the database" }
+    return $inst
+}
+proc eco_db_iterm {pin} {
+    set inst [eco_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]]
+    if {$iterm eq "NULL"} { error "no pin [get_full_name $pin] in the database" }
+    return $iterm
+}
+proc eco_pin_place {pin} {
+    set box [[eco_db_iterm $pin] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Standard-cell flip-flops' clock pins on the paths of eco_port_clock_ports, as a dict clock -> pins.
+proc port_clock_registers {} {
+    global eco_port_clock_ports
+    set inputs [get_ports -quiet $eco_port_clock_ports -filter "direction == input"]
+    set outputs [get_ports -quiet $eco_port_clock_ports -filter "direction == output"]
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} { error "port clocks: no ports for '$eco_port_clock_ports'" }
+    set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+    set result [dict create]
+    foreach cell $cells {
+        if {![regexp {^S?DFF|^SDF} [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1} continue
+            dict set result [get_full_name $clocks] [get_full_name $pin] 1
+        }
+    }
+    return [dict map {clock pins} $result { dict keys $pins }]
+}
+
+# The mean late arrival (ps) of each clock over its standard-cell registers, as a dict clock -> mean.
+proc clock_register_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+        if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        dict incr counts [get_full_name $clocks]
+        dict set sums [get_full_name $clocks] [expr {[dict exists $sums [get_full_name $clocks]] ? \
+            [dict get $sums [get_full_name $clocks]] + $arrival : $arrival}]
+    }
+    return [dict map {clock sum} $sums { expr {$sum / [dict get $counts $clock]} }]
+}
+
+# The first cell above a clock pin that is no buffer (a clock gate, the root), or "" if the pin has no one driver.
+proc clock_gate_above {pin} {
+    set current $pin
+    for {set i 0} {$i < 64} {incr i} {
+        set net [get_nets -quiet -of_objects $current]
+        if {$net eq ""} { return "" }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return "" }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} { return [get_full_name $cell] }
+        set current [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    error "clock_gate_above: no gate within 64 buffers of [get_full_name $pin]"
+}
+
+# The pins below a driver through buffers (the buffers are appended to the named list).
+proc clock_sinks_below {driver buffers_name} {
+    upvar $buffers_name buffers
+    set sinks {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend buffers [get_full_name $cell]
+            set sinks [concat $sinks [clock_sinks_below [get_pins -of_objects $cell -filter "direction == output"] buffers]]
+        } else {
+            lappend sinks [get_full_name $load]
+        }
+    }
+    return $sinks
+}
+
+# The widest offset (ps) of a clock's port registers from the mean of all its registers.
+proc port_clock_spread {pins clock} {
+    set mean [dict get [clock_register_means] $clock]
+    set worst 0.0
+    foreach name $pins {
+        set offset [expr {abs([get_property [get_pins $name] arrival_max_rise] - $mean)}]
+        if {$offset > $worst} { set worst $offset }
+    }
+    return $worst
+}
+
+# The change that the port_clock list names, made alike in every session that reads it. Returns report lines.
+proc port_clock_edit {list_file} {
+    global eco_port_leaf_cell eco_port_delay_cell eco_port_cluster_um eco_port_group_max
+    if {![file exists $list_file]} { error "no $list_file: the port clock list comes first" }
+    set block [ord::get_db_block]
+    set lines {}
+    set serial 0
+    foreach line [split [read [open $list_file]] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line kind name count
+        if {$kind eq "late"} {
+            set gate [get_cells -quiet $name]
+            if {$gate eq ""} { error "port clocks: no gate $name" }
+            set gate_out [get_pins -of_objects $gate -filter "direction == output"]
+            set roots [get_pins -of_objects [get_nets -of_objects $gate_out] -filter "direction == input"]
+            if {[llength $roots] != 1 || ![string match BUF* [get_property [get_cells -of_objects $roots] ref_name]]} {
+                error "port clocks: gate $name drives no single root buffer"
+            }
+            set root [get_cells -of_objects $roots]
+            set root_out [get_pins -of_objects $root -filter "direction == output"]
+            set buffers {}
+            set sinks [clock_sinks_below $root_out buffers]
+            if {[llength $sinks] > $eco_port_group_max} { error "port clocks: gate $name has [llength $sinks] sinks" }
+            # The root buffer drives a new net; the old branch's buffers and nets go.
+            set old_nets [list [get_full_name [get_nets -of_objects $root_out]]]
+            foreach buffer $buffers {
+                lappend old_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]]
+            }
+            incr serial
+            set trunk [odb::dbNet_create $block eco_port_trunk_net_$serial]
+            $trunk setSigType CLOCK
+            set root_iterm [eco_db_iterm $root_out]
+            $root_iterm disconnect
+            $root_iterm connect $trunk
+            set places [dict create]
+            foreach sink $sinks {
+                set pin [get_pins $sink]
+                dict set places $sink [eco_pin_place $pin]
+                set iterm [eco_db_iterm $pin]
+                $iterm disconnect
+                $iterm connect $trunk
+            }
+            foreach buffer $buffers { odb::dbInst_destroy [$block findInst [string map {[ \\[ ] \\]} $buffer]] }
+            foreach net_name $old_nets {
+                set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "port clocks: $net_name still has pins" }
+                odb::dbNet_destroy $net
+            }
+            # Clusters: each sink joins the first cluster whose centre is within eco_port_cluster_um (x plus y).
+            set clusters {}
+            foreach sink [lsort [dict keys $places]] {
+                lassign [dict get $places $sink] x y
+                set joined 0
+                for {set i 0} {$i < [llength $clusters]} {incr i} {
+                    lassign [lindex $clusters $i] members sx sy
+                    set n [llength $members]
+                    if {abs($sx / $n - $x) + abs($sy / $n - $y) <= $eco_port_cluster_um} {
+                        lset clusters $i [list [concat $members [list $sink]] [expr {$sx + $x}] [expr {$sy + $y}]]
+                        set joined 1
+                        break
+                    }
+                }
+                if {!$joined} { lappend clusters [list [list $sink] $x $y] }
+            }
+            set leaf 0
+            foreach cluster $clusters {
+                lassign $cluster members sx sy
+                set n [llength $members]
+                incr leaf
+                set x [expr {$sx / $n}]
+                set y [expr {$sy / $n}]
+                insert_buffer -buffer_cell $eco_port_leaf_cell -load_pins [get_pins $members] -location [list $x $y] \
+                    -buffer_name eco_port_leaf_${serial}_$leaf -net_name eco_port_leaf_net_${serial}_$leaf
+                lappend lines [format "port_clock_leaf %s pins %d at %.1f %.1f" $name $n $x $y]
+            }
+            # The delay cells ahead of the root buffer that centre the clock's port registers on its mean.
+            if {![string is integer -strict $count] || $count < 0} { error "port clocks: '$line' has no cell count" }
+            set root_in [get_pins -of_objects $root -filter "direction == input"]
+            lassign [eco_pin_place $root_in] x y
+            for {set i 1} {$i <= $count} {incr i} {
+                insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $root_in -location [list $x $y] \
+                    -buffer_name eco_port_trunk_${serial}_$i -net_name eco_port_trunk_delay_net_${serial}_$i
+            }
+            lappend lines [format "port_clock_group %s sinks %d leaves %d buffers_removed %d delay_cells %d" $name \
+                [llength $sinks] $leaf [llength $buffers] $count]
+        } elseif {$kind eq "early"} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { error "port clocks: no pin $name" }
+            if {![string is integer -strict $count] || $count < 1} { error "port clocks: '$line' has no cell count" }
+            lassign [eco_pin_place $pin] x y
+            incr serial
+            for {set i 1} {$i <= $count} {incr i} {
+                insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $pin -location [list $x $y] \
+                    -buffer_name eco_port_delay_${serial}_$i -net_name eco_port_delay_net_${serial}_$i
+            }
+            lappend lines [format "port_clock_delay %s cells %d at %.1f %.1f" $name $count $x $y]
+        } else {
+            error "$list_file: unparsed line '$line'"
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match eco_port_* [$net getName]]} { $net setSigType CLOCK }
+    }
+    return $lines
+}
+
+# After the change: every net gets the placement estimate, and then the extraction is read over it, so that only
+# the new nets keep the estimate.
+proc port_clock_parasitics {spef} {
+    global clock_wire_layer
+    set_layers
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    read_spef -increment $spef
+}
