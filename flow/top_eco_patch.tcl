@@ -205,6 +205,12 @@ dict for {pin slack} [read_list $out/reports/${eco_tag}_hold_func.txt] {
 }
 set setup [read_list $out/reports/${eco_tag}_setup.txt]
 
+# The LVT two-drive buffer: its Liberty delay at 1.4 to 2.9 fF and 5 to 10 ps of input slew is 11 to 14 ps at FF
+# and 19 to 25 ps at SS; one cell is credited 10 ps at FF and charged 24 ps at SS, and must leave 5 ps of setup.
+set eco_hold_fast_cell BUFx2_ASAP7_75t_L
+set eco_hold_fast_ff_ps 10
+set eco_hold_fast_ss_ps 24
+set eco_hold_fast_setup_keep_ps 5
 set hold_lines {}
 set hold_cells 0
 set hold_short 0
@@ -226,6 +232,14 @@ dict for {name slack} $hold {
         set room [expr {int(floor(($setup_slack - $eco_setup_keep_ps) / double($eco_hold_cell_ss_ps)))}]
     }
     set count [expr {max(0, min($need, $room))}]
+    # An endpoint whose setup room takes no hold cell of the usual kind gets one LVT cell where that alone covers
+    # the miss (the fifth pass: u_ospy3's SRAM write enable, -6.4 ps at FF with 32.3 ps of setup slack at SS).
+    set cell $eco_hold_cell
+    if {$count == 0 && $slack < 0 && $setup_slack ne "none" && $slack + $eco_hold_fast_ff_ps >= 0 && \
+            $setup_slack - $eco_hold_fast_setup_keep_ps >= $eco_hold_fast_ss_ps} {
+        set count 1
+        set cell $eco_hold_fast_cell
+    }
     set pin [get_pins -quiet $name]
     set port 0
     if {$pin eq ""} {
@@ -251,12 +265,12 @@ dict for {name slack} $hold {
     }
     for {set i 0} {$i < $count} {incr i} {
         incr serial
-        insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list $x $y] \
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
             -buffer_name eco_hold_$serial -net_name eco_hold_net_$serial
     }
     incr hold_cells $count
     if {$count < $need} { incr hold_short }
-    lappend hold_lines [format "hold %s ff_slack %.1f ss_setup %s cells %d of %d" $name $slack $setup_slack $count $need]
+    lappend hold_lines [format "hold %s ff_slack %.1f ss_setup %s cells %d of %d %s" $name $slack $setup_slack $count $need $cell]
 }
 
 # LEGALIZATION
