@@ -1,0 +1,209 @@
+Fifth pass of the top: second post-route round with the port registers' clocks
+===============================================================================
+
+The fifth pass's one-round database (record ``top_pass5``) failed sign-off's
+clocks check on its port registers and left slack and electrical open. This
+record covers the cause of the port-register offsets, the change to the
+post-route stages that it led to (``c3e4e66``, ``304ca89``), and the second
+post-route round run with it on the first round's database.
+
+Cause of the port-register offsets
+----------------------------------
+
+Sign-off's clocks check holds every register on the paths of a port that is
+timed against a clock's mean arrival within 5% of that clock's period of the
+mean of all the clock's registers, at every corner. In the top's functional
+constraints those ports are ``tc_arm``, ``tc_crossing_zero``, ``tc_irq``,
+``axi_phase`` (on ``core_clk``) and ``s_axi_*`` (on ``axi_clk``); the lane
+ports meet the lanes' pins, and the resets are bounded without clock
+latency. On the one-round sign-off run (record ``top_pass5``) the check
+read, at SS / TT / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst offset (bar)
+     - Port registers over the bar
+   * - ``axi_clk``
+     - +132.7 / +108.4 / +94.2 ps (89.1)
+     - 49 / 24 / 8 of 89
+   * - ``core_clk``
+     - -121.4 / -95.9 / -82.7 ps (44.55)
+     - 2 / 2 / 1 of 4
+
+The figures below come from scratch sessions on that run's database and SS
+parasitics, one corner a session, with the flow's Liberty; they read the
+clock arrivals about 7% later than sign-off's own report (the register
+nearest the ``core_clk`` mean: 527.9 ps there against sign-off's mean of
+493.3 ps), so a bar in the flow's terms is tighter than sign-off's by as
+much. Not traced further.
+
+* ``axi_clk`` has 148 registers. Three groups stand apart: the control and
+  read-data staging registers on the tree directly (about 66 registers, 393
+  to 396 ps), ``s_axi_rdata`` behind its own gate (32 registers, 465 to
+  525 ps), and the write capture stage behind gate ``_53906_``
+  (``acc_wdata``, ``acc_addr``, ``acc_wstrb``: 50 registers, 546 to 641 ps).
+  All 50 of the last group are port registers.
+* Gate ``_53906_`` stands at (131.9, 561.1) um, between its registers' two
+  clusters 280 um apart: 24 at y = 703 um (x 116 to 145) and 26 at y = 418
+  to 490 um (x 138 to 145). Below its root buffer the tree builder's
+  branches ran 35 and 70 um west and east first (two levels of
+  ``BUFx12f``), then each branch took a long-wire repeater from the clock
+  repair (``wire21359`` to ``wire21362``, and ``wire21369`` behind
+  ``wire21360``), and the first post-route round put a leaf (``BUFx8``) at
+  each cluster for the slew: 211 ps from the gate's output to
+  ``acc_wdata[4]``, against 58 ps below the read-data gate.
+* ``tc_irq`` stands at the die's north-west corner (35.4, 698.5) um, on a
+  ``BUFx6f`` repeater from a ``core_clk`` branch 50 um away: 396.1 ps
+  against the mean of 527.7 ps. The divider's phase register
+  ``u_axi_clock.phase_q`` sits by the ``core_clk`` port on a first-round
+  clock leaf, 76.9 ps early; ``tc_arm_q`` and ``tc_zero_q`` 34.9 ps early.
+* The tree stage balances gates and leaves against the mean of all
+  registers, and nothing before sign-off judged the port registers alone.
+
+Change
+------
+
+The post-route stages gained a ``port_clock`` list, at SS in mode func, the
+first of each round (``flow/top_eco_list.tcl``, settings and procedures in
+``flow/top_eco_settings.tcl``, PORT REGISTER CLOCKS):
+
+* A port register more than 0.6 of the bar after its clock's mean names the
+  gate above it. If that gate drives one root buffer and at most 128 sinks,
+  the whole group is clocked again from the root buffer: a new net, one
+  ``BUFx12f`` SLVT leaf at the centre of each cluster of sinks (a sink joins
+  the first cluster whose centre is within 40 um), and the old branch's
+  buffers and nets removed. Delay cells (``BUFx2`` LVT) then go ahead of
+  the root buffer one at a time while the clock's widest port-register
+  offset narrows.
+* A port register more than 0.6 of the bar before its clock's mean, after
+  that, takes ``BUFx2`` LVT cells on its clock pin, one at a time, until it
+  stands within 0.3 of the bar or eight cells are in.
+* The list writes the gates with their delay-cell counts and the pins with
+  theirs. Every later list of the round (clock slew, hold in both modes,
+  setup) and the patch make the same change before they time anything, so
+  the hold chains are sized on the moved clocks. In the lists the new nets
+  take the placement estimate under the extraction (``estimate_parasitics
+  -placement``, then ``read_spef -increment``); the patch, which judges no
+  slack, leaves them without parasitics, as its other new nets.
+
+The patch also gained one LVT hold cell (``BUFx2_ASAP7_75t_L``, credited
+10 ps at FF and charged 24 ps at SS from its Liberty at light load) for an
+endpoint whose setup room takes no RVT hold cell and whose miss one such
+cell covers: ``u_ospy3``'s SRAM write enable missed by 6.4 ps at FF with
+32.3 ps of setup slack at SS after the first round.
+
+The second round's list on the first round's database and extraction
+(``reports/eco2_port_clock.txt``):
+
+.. code-block:: text
+
+   # axi_clk: 89 port registers, mean of all registers 486.5 ps, bar 89.1 ps, worst +141.0 ps
+   # core_clk: 4 port registers, mean of all registers 527.7 ps, bar 44.6 ps, worst -131.6 ps
+   # axi_clk: group _53906_, widest port register offset 88.0 ps after the new leaves, 3 delay cells ahead of its root, then 68.0 ps
+   # axi_clk: s_axi_arready$_SDFFE_PP0P_/CLK -61.2 ps, 2 delay cells, then -17.4 ps (new nets unextracted)
+   #   (s_axi_awready, s_axi_bvalid, s_axi_rvalid, u_axi_slave.phase[0] and [1] alike)
+   # core_clk: u_axi_clock.phase_q$_DFF_P_/CLK -76.9 ps, 4 delay cells, then -1.3 ps (new nets unextracted)
+   # core_clk: u_capture_arming.tc_arm_q$_SDFF_PP0_/CLK -34.9 ps, 2 delay cells, then +2.7 ps (new nets unextracted)
+   # core_clk: u_capture_arming.tc_zero_q$_SDFF_PP0_/CLK -34.9 ps, 2 delay cells, then +3.1 ps (new nets unextracted)
+   # core_clk: tc_irq$_SDFF_PP0_/CLK -131.6 ps, 6 delay cells, then -7.4 ps (new nets unextracted)
+   # axi_clk: after the change, mean 459.2 ps, worst port register s_axi_rdata[26]$_DFF_P_/CLK +66.0 ps (new nets estimated)
+   # core_clk: after the change, mean 527.7 ps, worst port register tc_irq$_SDFF_PP0_/CLK -7.5 ps (new nets estimated)
+
+The group alone, without the delay cells, brought ``axi_clk``'s mean from
+486.5 to 437.2 ps and left ``s_axi_rdata[26]`` 88.0 ps after it (the bar is
+89.1 ps); that is why the delay cells ahead of the root came in.
+
+The write capture stage now launches about 110 ps earlier at SS into
+``op_addr``, ``op_wdata`` and ``op_wstrb`` (``core_clk``), whose hold slack at
+FF was +7.0 ps at the least: the round's hold list at FF in mode func, made
+after the change, holds 49 endpoints, worst -58.3 ps (``op_wdata[29]``), and
+those paths have 523 ps of setup slack at SS or more. A first form of the
+change, without the delay cells ahead of the root, gave 56 endpoints there,
+worst -88.6 ps. Before any change the one-round sign-off run had missed hold
+on 2 endpoints at FF (record ``top_pass5``).
+
+Run
+---
+
+The second round ran by hand in the build folder on the first round's
+database (``eco1.odb``, the one-round result of record ``top_pass5``), with
+the make rules' commands (``ECO_ROUND=2``, twelve threads), from the flow of
+``304ca89``: extraction 55 s, swaps 56 s, lists 88, 65, 65, 56 and 55 s,
+patch 5,006 s. Its stamp was then written and ``make top-finish`` carried on
+from it (fill, final report, GDS, timing at every corner and mode). A make of
+the post-route stages from the routed database would run both rounds with
+the port clock change in each; that has not been run.
+
+* Swaps: 2 drivers to SLVT for slew (42 to 28 pins over at SS on the first
+  round's extraction); setup +5.6 ps and hold -6.0 ps at SS before the round.
+* Lists: 49 hold endpoints at FF in mode func (worst -58.3 ps, the write
+  capture stage into ``op_*`` as above), 7 in mode shift (worst -34.9 ps,
+  ``ospy_dword[87]``'s scan input), 1 register clock pin over 56 ps at TT, no
+  wide net.
+* Patch: the port clock change as listed (15 report lines: 4 leaves, the
+  group with 15 buffers removed and 3 delay cells, 10 early registers with
+  26 delay cells); 180 hold cells on 49 endpoints, ``u_ospy3``'s write
+  enable with one LVT cell (1 of the 2 that the target asks for, setup
+  bound); 1 clock leaf; 14 slew repeaters (28 limit violations before the
+  repair, 1 estimated after); 213 new cells; 299 nets changed and 16
+  removed, routed again globally; every one of 60,860 nets unwired and
+  routed again on its guides.
+* Detailed route: 24,910, 4,921, 3,899, 229, 19, 3, 3 and 0 violations in
+  eight iterations, peak 30.6 GB; no antenna net.
+
+Final timing, the flow's own, one corner and one mode a session on the
+flow's extraction (``reports/timing_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +8.5 / +162.0 / +221.5
+     - +25.6 / +13.2 / +1.8
+   * - shift
+     - +3,656.5 / +3,767.0 / +3,811.0
+     - +25.6 / +13.2 / +1.8
+
+The one-round database read setup +5.6 ps at SS and hold -6.0 / -24.5 /
+-34.9 ps. Cells 49,155 (48,942 before the round), 105,738.9 um2.
+
+Slew on the final extraction, with the Liberty limits (320 ps), one corner a
+session (scratch sessions on ``final.odb`` and ``final.spef``): 3 nets over
+at SS, 1 at TT and 2 at FF, where the one-round database had 16 nets (42 /
+14 / 25 pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, driver
+     - Loads
+     - Worst slew SS / TT / FF (ps)
+   * - ``net20956``, ``place20956`` (``BUFx10`` LVT)
+     - 113
+     - 329.8 / 323.1 / 337.2
+   * - ``net20699``, ``place20699`` (``BUFx10`` SLVT)
+     - 119
+     - under / under / 329.2
+   * - ``_04911_``, ``north_rec_data[261]``'s QN (``SDFHx2`` RVT)
+     - 3
+     - 328.5 / under / under
+   * - ``net20385``, ``place20385`` (``BUFx2`` LVT)
+     - 3
+     - 320.0 at its own output / under / under
+
+None of the four was among the 14 nets that the round's repeater step found
+over the limit (on the first round's extraction, both corners loaded); how
+the round's routes took them over was not traced. In a scratch swap of each driver to SLVT, the ``BUFx10`` nets
+stay over at FF (335.1 ps; ``place20699`` is SLVT already) and the flop's net
+comes to 262.1 ps at SS. The two wide nets are placement buffers' nets of
+113 and 119 loads, which the patch's repeater step would give one repeater
+for all loads; the wide-net split judges only nets on failing setup paths.
+A repair with margin on the last extraction, and a split of wide nets over
+the slew limit, are the next step; neither is in the flow.
+
+Layout: ``images/castres_spy_pass5_round2_final.png``.
