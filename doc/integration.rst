@@ -5,13 +5,11 @@ These notes list what the chip around castres-spy must provide and what it
 can rely on. Ports, registers and the memory map are in the interface
 document.
 
-The top is not signed off. Its figures here come from its third pass, whose
-latest sign-off run gave SIGNOFF OPEN (record ``top_pass3_extract``), unless
-the fourth pass is named (record ``top_pass4``). The fourth pass was still in
-its post-route patch when these notes were written, so its figures are not
-final. The lane's figures come from its signed-off fourth pass (record
-``lane_pass4_eco``). A top figure marked (est.) rests on the SRAMs'
-typical-only views.
+The top is not signed off. Its figures here come from its fifth pass with
+the second post-route round, whose sign-off run gave SIGNOFF FAIL on clocks
+and electrical (record ``top_pass5_round2``). The lane's figures come from
+its signed-off fifth pass (record ``lane_pass5``). A top figure marked (est.)
+rests on the SRAMs' typical-only views.
 
 Pins and port budgets
 ---------------------
@@ -115,27 +113,20 @@ registers, lanes included:
      - TT (ps)
      - FF (ps)
      - Record
-   * - insertion, third pass, flat clock check (est.)
-     - 836.5
-     - 687.3
-     - 604.2
-     - ``top_pass3_extract``
-   * - skew, third pass, flat clock check (est.)
-     - 313.9
-     - 288.4
-     - 274.3
-     - ``top_pass3_extract``
-   * - insertion and skew, fourth pass, timer's report on the routed
-       extraction before the patch (est.)
-     - 684.5 and 236.4
-     - not measured
-     - not measured
-     - ``top_pass4``
+   * - insertion, flat clock check (est.)
+     - 630.0
+     - 509.4
+     - 449.6
+     - ``top_pass5_round2``
+   * - skew, flat clock check (est.)
+     - 263.3
+     - 218.6
+     - 198.0
+     - ``top_pass5_round2``
 
-The same report read 836.5 and 374.5 ps on the third pass (record
-``top_pass4``), so the fourth pass's tree brings both down. Both passes miss
-the targets in Floorplan and clocking (Clocking), and the fourth pass's
-patch and its timing at every corner are still to come. The top's Liberty
+The third pass read 836.5 and 313.9 ps at SS (record ``top_pass3_extract``).
+Insertion meets the target in Floorplan and clocking (Clocking) at TT and
+FF and misses it at SS; skew misses it at every corner. The top's Liberty
 carries the clock path of the pass that it was written from, as its
 clock-tree arcs on ``core_clk``.
 
@@ -152,9 +143,11 @@ keep toggling through a core reset, since the AXI slave stays live.
 divider drives it from a ``core_clk`` register. It enters beside
 ``core_clk`` so that the divider gate starts from the spine's centre. The AXI
 budgets count from the mean arrival of ``axi_clk`` at the slave's registers.
-Through the divider gate ``axi_clk`` reaches its latest register 818.9,
-655.1 and 561.7 ps after the ``core_clk`` pin at SS, TT and FF on the third
-pass (est., record ``top_pass3_extract``).
+Through the divider gate ``axi_clk`` reaches its registers 586.7, 462.6 and
+395.2 ps after the ``core_clk`` pin at SS, TT and FF (est., flat clock check,
+record ``top_pass5_round2``). The AXI slave's port registers stand within
+5% of the ``axi_clk`` period of that clock's mean at TT and FF, and up to
+97.7 ps after it at SS, against 89.1 ps (record ``top_pass5_round2``).
 
 The top's Liberty has no arc on ``s_axi_*`` or ``axi_rst_n``. Their paths
 run on ``axi_clk``, which is generated inside the block, and the timing
@@ -166,8 +159,8 @@ Link clocks
 
 Each ``lnk_clk{i}`` runs from its west pin to lane i alone, and needs no
 phase relation to ``core_clk`` or to the other link clocks. The lane's tree
-reaches its link registers 302.6, 223.4 and 179.1 ps after the lane pin at
-SS, TT and FF, with 22.6 ps of skew at SS (record ``lane_pass4_eco``). The
+reaches its link registers 220.9, 170.0 and 144.4 ps after the lane pin at
+SS, TT and FF, with a spread of 26.3 ps at SS (record ``lane_pass5``). The
 path from the top's pin to the lane is not measured on its own, because the
 flat clock check covers ``core_clk`` and ``axi_clk`` only.
 
@@ -258,32 +251,34 @@ figures count its own standard cells, without the lanes and the SRAMs.
      - Idle share
      - Record
    * - lane, each
-     - 9.529
-     - 0.798
-     - 8.4%
-     - ``lane_pass4_eco``
+     - 9.510
+     - 0.887
+     - 9.3%
+     - ``lane_pass5``
    * - top's own cells
-     - 10.505
-     - 10.446
-     - 99.4%
-     - ``top_pass3_extract``
+     - 6.344
+     - 6.281
+     - 99.0%
+     - ``top_pass5_round2``
    * - SRAM, each
      - not measured
      - not measured
      -
      -
 
-Sign-off's power check gives 9.51 mW for the lane (record
-``lane_pass4_eco``) and 143.6 mW for the top with its lanes (record
-``top_pass3_extract``), where each lane copy counts at its own run's power.
-The record does not split the top's figure further. The top's idle share is
-a miss, since its clocks keep running while it is disarmed, and its clock
-tree draws 58% of the idle figure (record ``top_idle_power``).
+Sign-off's power check gives 9.49 mW for the lane (record ``lane_pass5``)
+and 139.3 mW for the top with its lanes (record ``top_pass5_round2``), where
+each lane copy counts at its own run's power. The record does not split the
+top's figure further. The top's idle share is a miss: the root clock gates
+stop most of its register groups while they hold still, but the lane-end
+status copies and the lanes' first record slices stay on the free clock, and
+the bench's workload leaves the gated groups idle too. On the fifth pass's
+first global route the clock tree drew 64.6% of the idle figure (record
+``top_pass5``).
 
-The SRAMs' power is not measured yet. The power runs read them as empty
+The SRAMs' power is not measured. The power runs read them as empty
 modules (record ``top_idle_power``), and the IR plan in Floorplan and
-clocking (Power grid) counts a planned figure for each active SRAM. Nothing
-of the fourth pass's power is measured yet.
+clocking (Power grid) counts a planned figure for each active SRAM.
 
 The static drop at the workload's power splits between the levels like
 this, each level within its share:
@@ -296,16 +291,16 @@ this, each level within its share:
      - Top
      - Sum
    * - VDD
-     - 0.278%
-     - 1.878%
-     - 2.156%
+     - 0.337%
+     - 1.873%
+     - 2.211%
    * - VSS
-     - 0.284%
-     - 1.999%
-     - 2.283%
+     - 0.285%
+     - 1.993%
+     - 2.279%
 
-The lane's drop comes from the record ``lane_pass4_eco`` and the top's and
-the sums from the record ``top_pass3_extract``.
+The lane's drop comes from the record ``lane_pass5`` and the top's and the
+sums from the record ``top_pass5_round2``.
 
 Test
 ----
@@ -320,9 +315,10 @@ The top's own segment of each chain ends on a lockup latch ahead of lane 0.
 Inside a lane, chains 0 to 2 start on link flip-flops and pass to the core
 flip-flops through a lockup latch, and the lane holds 11 lockup latches in
 all (record ``lane_pass2``). A lane chain holds 1,000 flip-flops on chains 0
-to 3 and 999 on chains 4 to 7 (record ``lane_pass3``). On the third pass the
-top's chains are these, and the scan shift simulation flushed all eight
-through the top and the eight lanes (record ``top_pass3_extract``):
+to 3 and 999 on chains 4 to 7 (record ``lane_pass3``). The top's chains are
+these, and the scan shift simulation of the final netlist flushed all eight
+through the top and the eight lanes, 48 bits on each (record
+``top_pass5_round2``):
 
 .. list-table::
    :header-rows: 1
@@ -330,26 +326,27 @@ through the top and the eight lanes (record ``top_pass3_extract``):
    * - Chains
      - Stages from ``scan_in`` to ``scan_out``
    * - 0 to 3
-     - 8,724
-   * - 4 to 6
-     - 8,716
-   * - 7
-     - 8,715, inverted at ``scan_out[7]``
+     - 8,725, inverted at ``scan_out``
+   * - 4 to 7
+     - 8,717, inverted at ``scan_out``
 
 The tester shifts at the specification's ``scan_clk`` period. ``scan_in``
 and ``scan_out`` each get 1.0 ns of it, a tenth of the period for the
-tester's own skew. On the third pass mode shift has +3,545 ps of setup slack
-at SS and misses hold by 1.4, 65.0 and 103.9 ps at SS, TT and FF on 1, 5 and
-81 endpoints (est., record ``top_pass3_extract``). The lane alone meets mode
-shift with +4,485 ps of setup slack at SS and +0.9 ps of hold slack at FF
-(record ``lane_pass4_eco``).
+tester's own skew. Mode shift has +3,656.5 ps of setup slack at SS and
++25.6, +13.2 and +1.8 ps of hold slack at SS, TT and FF at the top on the
+lane views (est., record ``top_pass5_round2``). The lane alone meets mode
+shift with +4,487.7 ps of setup slack at SS and +5.4 ps of hold slack at FF
+(record ``lane_pass5``).
 
-Across the hierarchy mode shift is not met. With one ``scan_clk`` on every
-clock port, ``core_clk`` reaches a lane some 380 ps after ``lnk_clk`` (record
-``top_pass3``). Flat hold in mode shift then misses on 2,241 to 2,330
-endpoints at the three corners, by up to 292.5 ps at SS, led by paths from
-the lanes' link flip-flops into their core side (record ``hold_classes``).
-That miss is open.
+With one ``scan_clk`` on every clock port, ``core_clk`` reaches a lane some
+380 ps after ``lnk_clk`` (record ``top_pass3``). The paths from the lanes'
+link flip-flops into their core side, which then missed flat hold in mode
+shift on up to 2,330 endpoints, end on scan flops' D pins that ``scan_en``
+holds off in that mode, and have no hold check there, with a proof (record
+``lane_shift_crossings``). Flat, mode shift then meets setup at every corner
+and hold at SS and TT, and misses hold at FF by 1.4 ps on the three
+endpoints of mode func across lane 3's record interface (record
+``top_pass5_round2``).
 
 ``test_mode`` and ``scan_en`` are static in both modes, 0 in func and 1 in
 shift. A capture cycle with ``test_mode`` at 1 is timed in neither mode.
@@ -371,20 +368,19 @@ corner and mode, and both levels are within their targets:
      - Area
      - Record
    * - lane
-     - 2.85%
-     - 2.85%
-     - 2.85%
-     - 154.9 of 5,442.4 um2
-     - ``lane_pass4_eco``
+     - 1.64%
+     - 1.64%
+     - 1.64%
+     - 1,184 cells, 86.3 of 5,276.3 um2
+     - ``lane_pass5``
    * - top (est.)
-     - 3.47%
-     - 3.47%
-     - 3.47%
-     - 2,870 cells, 209.2 of 6,026.0 um2
-     - ``top_pass3_extract``
+     - 5.99%
+     - 5.99%
+     - 5.99%
+     - 5,353 cells, 390.2 of 6,512.1 um2
+     - ``top_pass5_round2``
 
-The fourth pass's patch puts hold chains in after routing, and its share is
-not measured yet.
+The top's figure counts the hold chains that its post-route rounds add.
 
 Views
 -----
@@ -460,11 +456,10 @@ The views rest on these:
   ``at_mean_arrival``. It sets each budget against the register nearest the
   mean arrival of its clock, and a reader without it has to replace those
   reference pins.
-* The lane's fourth pass. Its next pass adds the bound on its lockup
-  crossing to its functional constraints (record ``lane_lockup_bound``),
-  which changes its SDC and every view. The top's views come from whichever
-  pass the top's build holds when they are made, and the fourth pass is not
-  signed off.
+* The lane's fifth pass, signed off (record ``lane_pass5``), whose functional
+  constraints carry the bound on its lockup crossing (record
+  ``lane_lockup_bound``). The top's views come from whichever pass the top's
+  build holds when they are made, and no pass of the top is signed off.
 
 The lane's LEF, Liberty, netlist and SDC in ``build/views/spy_lane`` are
 copies of the files in ``build/spy_lane/views`` that the top reads, made

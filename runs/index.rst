@@ -234,6 +234,15 @@ views, so they are estimates.
      - 0
      - 0 router markers
      - 105,724 with macros
+   * - ``top_pass5_round2``
+     - top
+     - second post-route round with the port registers' clocks; GDS, timing at every corner, sign-off (SIGNOFF FAIL: clocks, electrical)
+     - +8.5
+     - 0
+     - +1.8
+     - 0
+     - 0 router markers
+     - 105,739 with macros
    * - ``top_tree_routes_trial``
      - top
      - tree stage with a trim on global routes, stopped in its repair

@@ -207,3 +207,143 @@ A repair with margin on the last extraction, and a split of wide nets over
 the slew limit, are the next step; neither is in the flow.
 
 Layout: ``images/castres_spy_pass5_round2_final.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/castres_spy.toml -j 12 --record --out
+build/signoff/castres_spy`` ran from 01:13 UTC on the round's final
+database, from the checkout at ``304ca89`` with the pending rows of slack,
+electrical and clocks taken off before the run, in case the round had closed
+them (the rows of the checks that still failed are back with this run's
+figures). During the run only records under ``runs/``, the README and the
+integration notes changed in the checkout; sign-off reads none of them. It
+gave **SIGNOFF FAIL** (not signed off): 27 checks passed, clocks and
+electrical failed; 6,846 s to the last check.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  bench        22 of 22 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  rtl          6 of 6 items passed, 433 s
+   PASS  gatesim      22 of 22 items passed, 453 s
+   PASS  placement    4 of 4 items passed, 737 s
+   PASS  mutants      2 of 2 items passed, 865 s
+   PASS  grid         7 of 7 items passed, 1076 s
+   PASS  crossings    5 of 5 items passed, 1170 s
+   PASS  lvs          7 of 7 items passed, 1301 s
+   PASS  drc          3 of 3 items passed, 1612 s
+   PASS  power        11 of 11 items passed, 2256 s
+   PASS  parasitics   3 of 3 items passed, 2574 s
+   FAIL  electrical   7 of 13 items passed, 2574 s
+   PASS  slack        36 of 36 items passed, 2575 s
+   PASS  corners      11 of 11 items passed, 2575 s
+   PASS  macros       15 of 15 items passed, 3912 s
+   FAIL  clocks       12 of 13 items passed, 5568 s
+   PASS  exceptions   3 of 3 items passed, 5568 s
+   PASS  constrained  19 of 19 items passed, 5568 s
+   PASS  sdc          28 of 28 items passed, 5572 s
+   PASS  ir           2 of 2 items passed, 6296 s
+   PASS  routing      6 of 6 items passed, 6846 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL castres_spy (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+* **Slack** passes at every corner and mode: setup +8.5 ps at SS (from
+  ``record_count[3]`` into ``acc_rdata[3]``), hold +25.6 ps at SS (the
+  one-round database missed hold by 34.9 ps at FF).
+* **Clocks.** 12 of 13 items pass. ``core_clk``'s four port registers stand
+  15.6 / 20.0 / 24.9 ps from its mean at SS / TT / FF (bar 44.55 ps;
+  121.4 ps at SS before), the worst, ``tc_irq``, now 15.6 ps early.
+  ``axi_clk``'s pass at TT (79.4 ps) and FF (69.6 ps) and fail at SS:
+  ``acc_addr[13]`` at 549.3 ps against the mean of 451.6 ps, 97.7 ps against
+  89.1 ps, 46 of 89 over (132.7 ps before). The flow's timer on the final
+  extraction reads the group 105.0 ps after the mean at SS, where the
+  round's list had estimated about +68 ps; with its three trunk delay cells
+  swapped to SLVT in a scratch session it reads 98.1 ps, so a swap alone
+  does not close it. The delay cells ahead of the root were chosen on the
+  placement estimate of the group's new nets; judging them on the routed
+  extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
+* **Electrical.** 29 / 12 / 50 pins over the slew limit at SS / TT / FF on
+  the four nets in the table above (the one-round database: 42 / 14 / 25 on
+  16 nets).
+* Everything else passes, DRC, LVS, routing, equivalence, gate-level
+  simulation, crossings, IR and power among them (139.3 mW, as before).
+  ``runs/signoff.csv`` holds the run's figures.
+
+Own checks
+----------
+
+On the sign-off run's database, netlist, parasitics and Liberty copies,
+with the lane's fifth-pass sign-off run, from the same checkout: ``make
+check-clocks-flat OWN_DIR=build/own_checks_top5r2 OWN_THREADS=3`` (which
+stopped the make on its own fail), then ``make -k check-hold-top
+check-vt-top check-flat check-idle-power-top`` and, after the run, ``make
+check-ir`` with the same folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second round
+     - One round (record ``top_pass5``)
+   * - flat core_clk insertion, SS / TT / FF (at most 595 ps)
+     - 630.0 / 509.4 / 449.6 ps (misses at SS)
+     - 628.5 / 508.0 / 446.6 ps
+   * - flat core_clk skew, SS / TT / FF (at most 100 ps)
+     - 263.3 / 218.6 / 198.0 ps (misses)
+     - 262.9 / 218.1 / 195.8 ps
+   * - flat axi_clk insertion, SS (at most 715 ps)
+     - 586.7 ps (passes; 462.6 / 395.2 ps at TT / FF)
+     - 627.5 ps
+   * - flat setup, SS / TT / FF, func
+     - +1.9 / +101.1 / +150.5 ps (met; met in shift)
+     - +4.6 / +102.9 / +152.3 ps
+   * - flat hold, SS / TT / FF, both modes
+     - +21.4 / +10.9 / -1.4 ps (TNS at FF -3.0 ps, misses)
+     - -6.0 / -24.5 / -34.9 ps
+   * - hold-repair area, every corner and mode (at most 10%)
+     - 5.99% (5,353 cells, 390.2 of 6,512.1 um2)
+     - 5.80%
+   * - SLVT share (at most 32%)
+     - 3.91% (1,922 of 49,129 cells)
+     - 3.94%
+   * - idle power at TT (at most 15%)
+     - 99.0%, 6.281 of 6.344 mW (misses)
+     - 98.9%
+   * - static IR drop
+     - VDD 1.873%, VSS 1.993% (at most 2%); with the lane's, 2.211% and
+       2.279% (at most 3%)
+     - the same
+
+Flat hold at FF misses on three endpoints across lane 3's record interface:
+from the top's lane slice ``in_ready`` into the lane's ``rec_valid``
+(-1.40 ps) and from the lane's ``rec_data[15]`` and ``[0]`` into the slice's
+``out_data`` (-0.85 and -0.49 ps), in both modes. The top on the lane views
+meets hold at FF with +1.8 ps at worst; the few picoseconds between the flat
+reading and the views' were not traced. ``make scan-shift LEVEL=castres_spy
+DB=build/castres_spy/final.odb`` flushes all eight chains (8,725 stages on
+chains 0 to 3 and 8,717 on 4 to 7, 48 bits checked each; 990 s).
+
+``make views`` then built the hand-off views of both levels from these
+databases (the top's LEF and Liberty at SS, TT and FF by its own rules).
+
+Next steps
+----------
+
+* Electrical: repair slew with margin on the last round's extraction, and
+  split wide nets over the slew limit as the setup split does, before the
+  last route.
+* Clocks: choose the delay cells ahead of a re-clocked group's root on the
+  routed extraction (a later round, or a swap that can also take cells
+  out), so that the estimate of the new nets does not set them.

@@ -11,21 +11,25 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 
 ![spy_lane routed, fifth pass](runs/images/spy_lane_pass5_final.png)
 
-![castres_spy routed, fifth pass](runs/images/castres_spy_pass5_final.png)
+![castres_spy routed, fifth pass, second post-route round](runs/images/castres_spy_pass5_round2_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to GDS
 with the project's own flow. The lane is **SIGNOFF PASS**: its fifth pass,
 rebuilt from the floor plan with its new clock tree and constraints and with
 three threshold swaps after routing (lane flow as at commit `1789333`),
 passed all 27 checks that apply (`runs/lane_pass5.rst`). The top's fifth
-pass, on the lane's fifth-pass views with the root clock gates and the SLVT
-tree, built at commit `13907e8` and routed, patched and signed off from
-`543e415`: **SIGNOFF FAIL**, 26 checks passing, clocks failed, slack and electrical open (`runs/top_pass5.rst`). Setup is met at every
-corner; hold misses on two endpoints (-34.9 ps at FF), 42 pins stand over
-the slew limit at SS, and the port registers of both clocks stand off their
-clock's mean by more than sign-off's bar. Flat, `core_clk` comes to
-628.5 ps of insertion and 262.9 ps of skew at SS (targets 595 and 100 ps),
-and the top's idle power is 98.9% of its load.
+pass, on the lane's fifth-pass views, with a second post-route round that
+moves the port registers' clocks to their clock's mean (flow of `304ca89`,
+run by hand from the first round's database; `runs/top_pass5_round2.rst`):
+**SIGNOFF FAIL**, 27 checks passing, slack among them (setup and hold met at
+every corner and mode), electrical and clocks failed. 29 / 12 / 50 pins
+stand over the slew limit at SS / TT / FF, on two wide nets and two small
+ones, and the `axi_clk` port registers of the write capture stage stand
+97.7 ps after their clock's mean at SS against a bar of 89.1 ps (met at TT
+and FF; `core_clk`'s port registers now pass). Flat, `core_clk` comes to
+630.0 ps of insertion and 263.3 ps of skew at SS (targets 595 and 100 ps),
+hold misses by 1.4 ps at FF on the AXI slave's scan stitch, and the top's
+idle power is 99.0% of its load.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -40,22 +44,23 @@ SRAMs' typical-only views.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +4.6 ps after extraction | +5.6 ps at SS after the post-route patch, met at every corner and mode | lane_pass5, top_pass5 |
-| hold | every corner and mode | +5.4 ps at FF, func and shift | -34.9 ps at FF on 2 endpoints, -24.5 ps at TT and -6.0 ps at SS on 1 (missed) | lane_pass5, top_pass5 |
+| core_clk setup | 0.891 ns | +4.6 ps after extraction | +8.5 ps at SS after the second post-route round, met at every corner and mode | lane_pass5, top_pass5_round2 |
+| hold | every corner and mode | +5.4 ps at FF, func and shift | +1.8 ps at FF, +13.2 ps at TT, +25.6 ps at SS, func and shift (one round: -34.9 ps at FF) | lane_pass5, top_pass5_round2 |
+| flat timing | met at every corner and mode | – | setup +1.9 ps at SS; hold -1.4 ps at FF on 3 endpoints across lane 3's record interface (missed), met at SS and TT | top_pass5_round2 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 on the fourth pass, 32,466 with the root gates | lane_pass4, rtl_freeze, top_idle_gating |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 7.57% | 3.94% | lane_pass5, top_pass5 |
-| skew | 80 ps in a lane, 100 ps flat | core 48.1 ps, lnk 26.3 ps | core_clk 262.9 / 218.1 / 195.8 ps flat at SS / TT / FF (missed) | lane_pass5, top_pass5 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.9 ps, core 281.6 ps | core 628.5 ps flat at SS (missed; 508.0 ps at TT, 446.6 ps at FF), axi 627.5 ps | lane_pass5, top_pass5 |
-| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 5.80% at every corner and mode | lane_pass5, top_pass5 |
-| idle power | at most 15% of full load | 9.3% at TT | 98.9% at TT with the root gates, 6.257 of 6.325 mW, on the fifth pass's sign-off netlist and parasitics (missed; 99.4% on the third pass) | lane_pass5, top_pass5 |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.337%, VSS 0.285% | VDD 1.873%, VSS 1.993%; with the lane's, 2.211% and 2.279% | lane_pass5, top_pass5 |
-| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass5, top_pass5 |
+| SLVT share | at most 32% | 7.57% | 3.91% | lane_pass5, top_pass5_round2 |
+| skew | 80 ps in a lane, 100 ps flat | core 48.1 ps, lnk 26.3 ps | core_clk 263.3 / 218.6 / 198.0 ps flat at SS / TT / FF (missed) | lane_pass5, top_pass5_round2 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.9 ps, core 281.6 ps | core 630.0 ps flat at SS (missed; 509.4 ps at TT, 449.6 ps at FF), axi 586.7 ps | lane_pass5, top_pass5_round2 |
+| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 5.99% at every corner and mode | lane_pass5, top_pass5_round2 |
+| idle power | at most 15% of full load | 9.3% at TT | 99.0% at TT with the root gates, 6.281 of 6.344 mW, on the sign-off netlist and parasitics (missed; 99.4% on the third pass) | lane_pass5, top_pass5_round2 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.337%, VSS 0.285% | VDD 1.873%, VSS 1.993%; with the lane's, 2.211% and 2.279% | lane_pass5, top_pass5_round2 |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass5, top_pass5_round2 |
 | coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | lane_pass5, top_idle_gating |
 | mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | bench, top_idle_gating |
-| scan shift | every chain flushes | 8 of 8 | 8 of 8 on the fifth pass (8,717 to 8,725 stages) | lane_pass5, top_pass5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL on the fifth pass: 26 checks pass, clocks failed (port registers off their clock's mean, now on a pending row), slack and electrical open on their rows (not signed off) | lane_pass5, top_pass5 |
+| scan shift | every chain flushes | 8 of 8 | 8 of 8 (8,717 to 8,725 stages) | lane_pass5, top_pass5_round2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 27 checks pass, slack among them; clocks (axi_clk's write capture stage 97.7 ps off its mean at SS, bar 89.1 ps) and electrical (29 / 12 / 50 pins over the slew limit) failed, now on pending rows (not signed off) | lane_pass5, top_pass5_round2 |
 
 ## Status
 
@@ -94,15 +99,25 @@ SRAMs' typical-only views.
   and only the changed nets routed again, kept the other clock nets as they
   were and narrowed that percentile from 87.2 to 71.5 ps. It is not in the
   flow yet (`runs/top_tree_routes_trial.rst`).
-* **Post-route stages in two rounds.** A second round of swaps, lists and
-  patch now follows the first, and the patch puts a repeater halfway to the
-  loads of a net still over the slew limit after `repair_design`, which sizes
-  on estimated wires and saw none of the fifth pass's 16 such nets. Run on
-  the fifth pass, the second round put 14 repeaters and 10 hold cells in, but
-  its route of only the changed nets stopped on DRT-1231 at a scan enable
-  pin, and the route of every net after that in the same session ended with
-  447 violations. The second round now takes every net's wires off, as the
-  first does; that is not run yet (`runs/top_pass5.rst`).
+* **Post-route stages in two rounds, port registers' clocks.** A second
+  round of swaps, lists and patch follows the first, and every net's wires
+  come off before each round's route. Each round's first list now finds the
+  port registers that stand off their clock's mean by more than 0.6 of
+  sign-off's bar: a late group is clocked again from its gate's root buffer
+  with one leaf a cluster and delay cells ahead of the root, an early
+  register takes delay cells on its clock pin, and every later list and the
+  patch make the same change, so the hold chains are sized on the moved
+  clocks. The patch also puts a repeater halfway to the loads of a net still
+  over the slew limit, and one LVT hold cell where the setup room takes no
+  RVT one. Run by hand on the fifth pass's first-round database (83 min, no
+  router violation): `core_clk`'s port registers came within the bar at
+  every corner, `axi_clk`'s at TT and FF but not at SS (97.7 ps against
+  89.1 ps: the three delay cells ahead of the group's root were chosen on the
+  placement estimate of its new nets, which read the group about 37 ps
+  earlier than routed); setup and hold met at every corner and mode in
+  sign-off; the slew misses went from 16 nets to four, two of them wide
+  placement buffers' nets of 113 and 119 loads that the round's repeater step
+  did not see (`runs/top_pass5_round2.rst`).
 * **Post-route patch.** The stage after the threshold swaps
   (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf, splits wide nets
   whose far loads see too much slew, repairs slew and puts hold chains ahead
@@ -193,7 +208,7 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,216 s in a clean clone with an empty HOME at commit `f3702f2`).
+a time (1,187 s in a clean clone with an empty HOME at commit `304ca89`).
 
 ## Layout
 
