@@ -271,9 +271,13 @@ electrical failed; 6,846 s to the last check.
   extraction reads the group 105.0 ps after the mean at SS, where the
   round's list had estimated about +68 ps; with its three trunk delay cells
   swapped to SLVT in a scratch session it reads 98.1 ps, so a swap alone
-  does not close it. The delay cells ahead of the root were chosen on the
-  placement estimate of the group's new nets; judging them on the routed
-  extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
+  does not close it. With the root buffer's input moved ahead of the cells
+  in a scratch session (the same extraction), the widest offset at SS reads
+  93.8, 81.5 and 66.4 ps with two, one and no cells left (TT 77.0, 68.0 and
+  57.4 ps; FF 68.2, 61.3 and 53.1 ps), the group itself staying the latest
+  port register. The delay cells ahead of the root were chosen on the
+  placement estimate of the group's new nets, which read the group too
+  early; judging them on the routed extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
 * **Electrical.** 29 / 12 / 50 pins over the slew limit at SS / TT / FF on
   the four nets in the table above (the one-round database: 42 / 14 / 25 on
   16 nets).
@@ -336,7 +340,8 @@ DB=build/castres_spy/final.odb`` flushes all eight chains (8,725 stages on
 chains 0 to 3 and 8,717 on 4 to 7, 48 bits checked each; 990 s).
 
 ``make views`` then built the hand-off views of both levels from these
-databases (the top's LEF and Liberty at SS, TT and FF by its own rules).
+databases, the top's LEF and Liberty at SS, TT and FF by their own rules, one
+corner a session (4 min 42 s, exit 0).
 
 Next steps
 ----------

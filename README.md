@@ -166,9 +166,10 @@ SRAMs' typical-only views.
 * **Hand-off.** `make views` builds both levels' GDS, LEF, Liberty at each
   corner, netlist, SPEF and SDC into `build/views`; `doc/integration.rst`
   lists them. The top's Liberty model has no timing on its AXI ports, whose
-  clock is generated inside the block. Only the lane's views were built by
-  make; the top's view scripts were run by hand on the fifth pass's final
-  database, with the make rules' environment (`runs/top_pass5.rst`).
+  clock is generated inside the block. `make views` built both levels'
+  views from the databases of the runs named above (lane fifth pass, top
+  fifth pass with its second post-route round; 4 min 42 s,
+  `runs/top_pass5_round2.rst`).
 * Every miss stands in `signoff/pending` with its figure, and the checks that
   the project measures itself are in the records named above.
 * Mutant survivors that the bench does not kill are argued in
