@@ -95,8 +95,9 @@ set eco_slew_repeater_cell BUFx6f_ASAP7_75t_L
 #          read data registers to 88 ps after it, against the bar of 89.1 ps);
 #   early  a chain of eco_port_delay_cell on its clock pin, as many as bring it to the mean after the late groups'
 #          change, at most eco_port_delay_max.
-# Every later list and the patch make the same change (port_clock_edit); in the lists the new nets then take the
-# placement estimate under the extraction (port_clock_parasitics).
+# Every later list and the patch make the same change (port_clock_edit). The lists then make the placement estimate
+# and read the extraction over it (port_clock_parasitics), but a check on the fifth pass found the new nets with no
+# wire capacitance after that: they are timed without wires, which read the re-clocked group about 37 ps early.
 set eco_port_clock_ports {tc_arm tc_crossing_zero tc_irq axi_phase s_axi_*}
 set eco_port_bar_fraction 0.05
 set eco_port_select 0.6
@@ -309,8 +310,8 @@ proc port_clock_edit {list_file} {
     return $lines
 }
 
-# After the change: every net gets the placement estimate, and then the extraction is read over it, so that only
-# the new nets keep the estimate.
+# After the change: every net gets the placement estimate, and then the extraction is read over it. Meant to leave
+# the new nets on the estimate; on the fifth pass they came out with no wire capacitance (see PORT REGISTER CLOCKS).
 proc port_clock_parasitics {spef} {
     global clock_wire_layer
     set_layers

@@ -83,9 +83,12 @@ first of each round (``flow/top_eco_list.tcl``, settings and procedures in
 * The list writes the gates with their delay-cell counts and the pins with
   theirs. Every later list of the round (clock slew, hold in both modes,
   setup) and the patch make the same change before they time anything, so
-  the hold chains are sized on the moved clocks. In the lists the new nets
-  take the placement estimate under the extraction (``estimate_parasitics
-  -placement``, then ``read_spef -increment``); the patch, which judges no
+  the hold chains are sized on the moved clocks. The lists make the
+  placement estimate and then read the extraction over it
+  (``estimate_parasitics -placement``, then ``read_spef -increment``), meant
+  to leave the new nets on the estimate; a scratch check after this run
+  found the new trunk net with no wire capacitance after those two steps, so
+  the lists timed the new nets without wires. The patch, which judges no
   slack, leaves them without parasitics, as its other new nets.
 
 The patch also gained one LVT hold cell (``BUFx2_ASAP7_75t_L``, credited
@@ -110,6 +113,9 @@ The second round's list on the first round's database and extraction
    # core_clk: tc_irq$_SDFF_PP0_/CLK -131.6 ps, 6 delay cells, then -7.4 ps (new nets unextracted)
    # axi_clk: after the change, mean 459.2 ps, worst port register s_axi_rdata[26]$_DFF_P_/CLK +66.0 ps (new nets estimated)
    # core_clk: after the change, mean 527.7 ps, worst port register tc_irq$_SDFF_PP0_/CLK -7.5 ps (new nets estimated)
+
+("New nets estimated" in these lines is the list's own wording; the new nets
+were in fact timed without wires, see above.)
 
 The group alone, without the delay cells, brought ``axi_clk``'s mean from
 486.5 to 437.2 ps and left ``s_axi_rdata[26]`` 88.0 ps after it (the bar is
@@ -203,8 +209,20 @@ stay over at FF (335.1 ps; ``place20699`` is SLVT already) and the flop's net
 comes to 262.1 ps at SS. The two wide nets are placement buffers' nets of
 113 and 119 loads, which the patch's repeater step would give one repeater
 for all loads; the wide-net split judges only nets on failing setup paths.
-A repair with margin on the last extraction, and a split of wide nets over
-the slew limit, are the next step; neither is in the flow.
+On the first round's database and extraction, one corner a session, the four
+nets read 276.5 / 272.9 ps (``net20956``, SS / FF), 310.6 / 326.7 ps
+(``net20699``), 315.0 / 202.6 ps (``_04911_``) and 433.2 / 325.6 ps
+(``net20385``, at a lane pin whose own limit is not the 320 ps one), so
+``net20699`` was already over at FF when the round began. The patch loads
+SS and FF as two scenes and reads the extraction once: in a scratch session
+made the same way on the first round's database, ``net20699`` has 11.05 fF
+of wire capacitance at SS and none at FF, and the FF scene reports 7 pins
+over the limit (42 at SS), where sign-off's run on that database, before the
+round's two swaps, read 25 at FF (record ``top_pass5``). So the patch's
+``repair_design`` and its repeater step judged FF without wires. The next
+step is to read the extraction for each scene in the patch (``read_spef
+-corner``), to repair slew with margin on the last extraction, and to split
+wide nets over the slew limit; none of these is in the flow.
 
 Layout: ``images/castres_spy_pass5_round2_final.png``.
 
@@ -275,9 +293,9 @@ electrical failed; 6,846 s to the last check.
   in a scratch session (the same extraction), the widest offset at SS reads
   93.8, 81.5 and 66.4 ps with two, one and no cells left (TT 77.0, 68.0 and
   57.4 ps; FF 68.2, 61.3 and 53.1 ps), the group itself staying the latest
-  port register. The delay cells ahead of the root were chosen on the
-  placement estimate of the group's new nets, which read the group too
-  early; judging them on the routed extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
+  port register. The delay cells ahead of the root were chosen with the
+  group's new nets timed without wires (see Change), which read the group
+  too early; judging them on the routed extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
 * **Electrical.** 29 / 12 / 50 pins over the slew limit at SS / TT / FF on
   the four nets in the table above (the one-round database: 42 / 14 / 25 on
   16 nets).
@@ -346,9 +364,12 @@ corner a session (4 min 42 s, exit 0).
 Next steps
 ----------
 
-* Electrical: repair slew with margin on the last round's extraction, and
-  split wide nets over the slew limit as the setup split does, before the
-  last route.
+* Electrical: read the extraction for each scene in the patch session (the
+  fast scene had no wires), repair slew with margin on the last round's
+  extraction, and split wide nets over the slew limit as the setup split
+  does, before the last route.
+* The lists' new nets: give them a wire estimate that survives the reading
+  of the extraction (they were timed without wires).
 * Clocks: choose the delay cells ahead of a re-clocked group's root on the
   routed extraction (a later round, or a swap that can also take cells
   out), so that the estimate of the new nets does not set them.

@@ -112,9 +112,9 @@ SRAMs' typical-only views.
   RVT one. Run by hand on the fifth pass's first-round database (83 min, no
   router violation): `core_clk`'s port registers came within the bar at
   every corner, `axi_clk`'s at TT and FF but not at SS (97.7 ps against
-  89.1 ps: the three delay cells ahead of the group's root were chosen on the
-  placement estimate of its new nets, which read the group about 37 ps
-  earlier than routed); setup and hold met at every corner and mode in
+  89.1 ps: the three delay cells ahead of the group's root were chosen with
+  its new nets timed without wires, which read the group about 37 ps earlier
+  than routed); setup and hold met at every corner and mode in
   sign-off; the slew misses went from 16 nets to four, two of them wide
   placement buffers' nets of 113 and 119 loads that the round's repeater step
   did not see (`runs/top_pass5_round2.rst`).
