@@ -28,7 +28,9 @@ set ::clock_tree_built 1
 read_functional
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
-read_spef $out/$eco_input.spef
+# Once for each scene: read once, the extraction annotated the slow scene alone, and the fast one had no wires (the
+# fifth pass's second round: 7 pins over the slew limit at FF in this session, 25 in a session of its own).
+foreach scene {ss ff} { read_spef -corner $scene $out/$eco_input.spef }
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -221,8 +221,11 @@ over the limit (42 at SS), where sign-off's run on that database, before the
 round's two swaps, read 25 at FF (record ``top_pass5``). So the patch's
 ``repair_design`` and its repeater step judged FF without wires. The next
 step is to read the extraction for each scene in the patch (``read_spef
--corner``), to repair slew with margin on the last extraction, and to split
-wide nets over the slew limit; none of these is in the flow.
+-corner``: in the same scratch session, read so, both scenes have the 11.05 fF
+and the FF scene reports 25 pins over), to repair slew with margin on the
+last extraction, and to split wide nets over the slew limit. The first is in
+the patch since the commit after this record's (not run in a round yet); the
+other two are not in the flow.
 
 Layout: ``images/castres_spy_pass5_round2_final.png``.
 
@@ -364,8 +367,8 @@ corner a session (4 min 42 s, exit 0).
 Next steps
 ----------
 
-* Electrical: read the extraction for each scene in the patch session (the
-  fast scene had no wires), repair slew with margin on the last round's
+* Electrical: with the extraction now read for each scene in the patch
+  session (the fast scene had no wires), repair slew with margin on the last round's
   extraction, and split wide nets over the slew limit as the setup split
   does, before the last route.
 * The lists' new nets: give them a wire estimate that survives the reading
