@@ -223,9 +223,9 @@ round's two swaps, read 25 at FF (record ``top_pass5``). So the patch's
 step is to read the extraction for each scene in the patch (``read_spef
 -corner``: in the same scratch session, read so, both scenes have the 11.05 fF
 and the FF scene reports 25 pins over), to repair slew with margin on the
-last extraction, and to split wide nets over the slew limit. The first is in
-the patch since the commit after this record's (not run in a round yet); the
-other two are not in the flow.
+last extraction, and to split wide nets over the slew limit. The first is
+now in the patch (not run in a round yet); the other two are not in the
+flow.
 
 Layout: ``images/castres_spy_pass5_round2_final.png``.
 
