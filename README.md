@@ -117,7 +117,9 @@ SRAMs' typical-only views.
   than routed); setup and hold met at every corner and mode in
   sign-off; the slew misses went from 16 nets to four, two of them wide
   placement buffers' nets of 113 and 119 loads that the round's repeater step
-  did not see (`runs/top_pass5_round2.rst`).
+  did not see: the patch read the extraction once for its two scenes, which
+  left the fast scene without wires. It now reads it for each scene; that is
+  not run yet (`runs/top_pass5_round2.rst`).
 * **Post-route patch.** The stage after the threshold swaps
   (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf, splits wide nets
   whose far loads see too much slew, repairs slew and puts hold chains ahead
