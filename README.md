@@ -79,9 +79,10 @@ SRAMs' typical-only views.
   not help, and repeats the lane branch on both arms. Wide nets are split
   before global route, and the test controls are freed for every electrical
   repair. The second attempt's global route read setup -96.3 ps and hold
-  -64.7 ps at SS; routed and patched, it came to setup +5.6 ps at SS (met at
-  every corner), hold -34.9 ps at FF on 2 endpoints and 42 pins over the slew
-  limit at SS. Sign-off (1 h 43 min): **SIGNOFF FAIL**, 26 checks passing,
+  -64.7 ps at SS; routed and patched in one post-route round, it came to
+  setup +5.6 ps at SS (met at every corner), hold -34.9 ps at FF on 2
+  endpoints and 42 pins over the slew limit at SS. Sign-off of that database
+  (1 h 43 min): **SIGNOFF FAIL**, 26 checks passing,
   among them drc, lvs, routing, equiv, gatesim, crossings and ir; clocks
   fails on the port registers of both clocks, which stand 121 to 133 ps off
   their clock's mean at SS; slack and electrical are open. Flat, setup is met
@@ -116,10 +117,11 @@ SRAMs' typical-only views.
   its new nets timed without wires, which read the group about 37 ps earlier
   than routed); setup and hold met at every corner and mode in
   sign-off; the slew misses went from 16 nets to four, two of them wide
-  placement buffers' nets of 113 and 119 loads that the round's repeater step
-  did not see: the patch read the extraction once for its two scenes, which
-  left the fast scene without wires. It now reads it for each scene; that is
-  not run yet (`runs/top_pass5_round2.rst`).
+  placement buffers' nets of 113 and 119 loads. One of those was already
+  over at FF before the round, and the round's repeater step did not see it:
+  the patch read the extraction once for its two scenes, which left the fast
+  scene without wires. It now reads it for each scene; that is not run yet
+  (`runs/top_pass5_round2.rst`).
 * **Post-route patch.** The stage after the threshold swaps
   (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf, splits wide nets
   whose far loads see too much slew, repairs slew and puts hold chains ahead
