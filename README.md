@@ -213,7 +213,7 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,187 s in a clean clone with an empty HOME at commit `304ca89`).
+a time (1,017 s in a clean clone with an empty HOME at commit `821af40`).
 
 ## Layout
 
