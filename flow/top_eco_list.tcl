@@ -168,7 +168,7 @@ if {$list eq "port_clock"} {
             set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
             if {abs($offset) > abs($worst)} { set worst $offset; set worst_name $name }
         }
-        lappend comments [format "# %s: after the change, mean %.1f ps, worst port register %s %+.1f ps (new nets without wires)" \
+        lappend comments [format "# %s: after the change, mean %.1f ps, worst port register %s %+.1f ps (the delay cells' nets without wires)" \
             $clock $mean $worst_name $worst]
     }
     set channel [open $file w]

@@ -95,9 +95,9 @@ set eco_slew_repeater_cell BUFx6f_ASAP7_75t_L
 #          read data registers to 88 ps after it, against the bar of 89.1 ps);
 #   early  a chain of eco_port_delay_cell on its clock pin, as many as bring it to the mean after the late groups'
 #          change, at most eco_port_delay_max.
-# Every later list and the patch make the same change (port_clock_edit). The lists then make the placement estimate
-# and read the extraction over it (port_clock_parasitics), but a check on the fifth pass found the new nets with no
-# wire capacitance after that: they are timed without wires, which read the re-clocked group about 37 ps early.
+# Every later list and the patch make the same change (port_clock_edit). The lists then read the extraction and the
+# placement estimate of the new nets over it (port_clock_parasitics). On the fifth pass's run they read the new nets
+# without wires instead, which put the re-clocked group about 37 ps early and took three delay cells too many.
 set eco_port_clock_ports {tc_arm tc_crossing_zero tc_irq axi_phase s_axi_*}
 set eco_port_bar_fraction 0.05
 set eco_port_select 0.6
@@ -310,12 +310,37 @@ proc port_clock_edit {list_file} {
     return $lines
 }
 
-# After the change: every net gets the placement estimate, and then the extraction is read over it. Meant to leave
-# the new nets on the estimate; on the fifth pass they came out with no wire capacitance (see PORT REGISTER CLOCKS).
+# After the change: the extraction, and over it the placement estimate of the new nets alone. The estimate is
+# written as a SPEF, and only the nets that port_clock_edit made are kept from it. (Reading the extraction over an
+# estimate of every net, as on the fifth pass's run, left the new nets with no wires: reading a SPEF clears the
+# estimate. Read this way, the list's change on that run's input put the re-clocked group 104.6 ps after axi_clk's
+# mean at SS, where the routed extraction after the round reads 105.0 ps.)
 proc port_clock_parasitics {spef} {
-    global clock_wire_layer
+    global clock_wire_layer out eco_tag
     set_layers
     set_wire_rc -clock -layer $clock_wire_layer
-    estimate_parasitics -placement
-    read_spef -increment $spef
+    set estimate $out/${eco_tag}_port_clock_estimate.spef
+    estimate_parasitics -placement -spef_file $estimate
+    set kept $out/${eco_tag}_port_clock_new_nets.spef
+    set in [open $estimate]
+    set channel [open $kept w]
+    set keep 1
+    set nets 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set keep [string match eco_port_* [lindex $line 1]]
+            if {$keep} { incr nets }
+        }
+        if {$keep} { puts $channel $line }
+    }
+    close $in
+    close $channel
+    set made 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match eco_port_* [$net getName]]} { incr made }
+    }
+    if {$nets != $made} { error "port clock estimate: $nets of the $made new nets in $estimate" }
+    read_spef $spef
+    if {$nets} { read_spef -increment $kept }
+    return $nets
 }

@@ -298,7 +298,8 @@ electrical failed; 6,846 s to the last check.
   57.4 ps; FF 68.2, 61.3 and 53.1 ps), the group itself staying the latest
   port register. The delay cells ahead of the root were chosen with the
   group's new nets timed without wires (see Change), which read the group
-  too early; judging them on the routed extraction is the next step. Clock-pin slew passes (55.3 ps at TT).
+  too early; that is mended in the lists now (see Next steps), not yet run
+  in a round. Clock-pin slew passes (55.3 ps at TT).
 * **Electrical.** 29 / 12 / 50 pins over the slew limit at SS / TT / FF on
   the four nets in the table above (the one-round database: 42 / 14 / 25 on
   16 nets).
@@ -371,8 +372,16 @@ Next steps
   session (the fast scene had no wires), repair slew with margin on the last round's
   extraction, and split wide nets over the slew limit as the setup split
   does, before the last route.
-* The lists' new nets: give them a wire estimate that survives the reading
-  of the extraction (they were timed without wires).
+* The lists' new nets now get the placement estimate over the extraction
+  (``port_clock_parasitics`` writes the estimate as a SPEF and reads only
+  the new nets' sections over the extraction). Checked after this run on its
+  own input: with the run's change (three trunk cells) the list's timer puts
+  the group 104.6 ps after the mean at SS, against 105.0 ps on the routed
+  extraction; and the port clock list, run again on the round's input with
+  the fix (its report kept aside, the run's own restored), takes no trunk
+  cell and reads the widest ``axi_clk`` offset at 66.2 ps (the scratch
+  reading of the routed extraction with no cell: 66.4 ps). Not run in a
+  round yet.
 * Clocks: choose the delay cells ahead of a re-clocked group's root on the
   routed extraction (a later round, or a swap that can also take cells
   out), so that the estimate of the new nets does not set them.

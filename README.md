@@ -120,7 +120,10 @@ SRAMs' typical-only views.
   placement buffers' nets of 113 and 119 loads. One of those was already
   over at FF before the round, and the round's repeater step did not see it:
   the patch read the extraction once for its two scenes, which left the fast
-  scene without wires. It now reads it for each scene; that is not run yet
+  scene without wires. It now reads it for each scene, and the lists now
+  time the new clock nets on their placement estimate, which put the group
+  within 0.4 ps of its routed arrival in a check and would have taken no
+  delay cell (widest offset 66.2 ps); neither is run in a round yet
   (`runs/top_pass5_round2.rst`).
 * **Post-route patch.** The stage after the threshold swaps
   (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf, splits wide nets
