@@ -380,8 +380,11 @@ Next steps
   extraction; and the port clock list, run again on the round's input with
   the fix (its report kept aside, the run's own restored), takes no trunk
   cell and reads the widest ``axi_clk`` offset at 66.2 ps (the scratch
-  reading of the routed extraction with no cell: 66.4 ps). Not run in a
-  round yet.
+  reading of the routed extraction with no cell: 66.4 ps). With the run's
+  own change and the estimate, the hold list at FF in mode func holds 17
+  endpoints (worst -34.9 ps, ``ospy_dword[87]``'s scan input) where the run's
+  held 49, so most of the run's hold cells on the write capture stage's
+  paths were sized on a group clocked too early. Not run in a round yet.
 * Clocks: choose the delay cells ahead of a re-clocked group's root on the
   routed extraction (a later round, or a swap that can also take cells
   out), so that the estimate of the new nets does not set them.
