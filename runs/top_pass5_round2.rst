@@ -385,6 +385,15 @@ Next steps
   endpoints (worst -34.9 ps, ``ospy_dword[87]``'s scan input) where the run's
   held 49, so most of the run's hold cells on the write capture stage's
   paths were sized on a group clocked too early. Not run in a round yet.
+* A dry run of the round's lists and patch with both fixes, on the same
+  input, stopped before the detailed route (the run's reports kept aside and
+  restored): no trunk cell; 47 hold endpoints at FF in mode func (worst
+  -40.6 ps) and 7 in shift, 124 hold cells; ``repair_design`` found 23 slew
+  violations with both scenes' wires and inserted 1 buffer (22 and none in
+  the run); the repeater step chose the same 14 nets; 46 limit violations
+  before the repair (28 in the run), 1 estimated after. So the per-scene
+  reading alone does not reach ``net20956``, which crossed the limit only on
+  the round's new routes: the margin is still needed.
 * Clocks: choose the delay cells ahead of a re-clocked group's root on the
   routed extraction (a later round, or a swap that can also take cells
   out), so that the estimate of the new nets does not set them.
