@@ -88,8 +88,9 @@ first of each round (``flow/top_eco_list.tcl``, settings and procedures in
   (``estimate_parasitics -placement``, then ``read_spef -increment``), meant
   to leave the new nets on the estimate; a scratch check after this run
   found the new trunk net with no wire capacitance after those two steps, so
-  the lists timed the new nets without wires. The patch, which judges no
-  slack, leaves them without parasitics, as its other new nets.
+  the lists timed the new nets without wires (since mended, see Next
+  steps). The patch, which judges no slack, leaves them without parasitics,
+  as its other new nets.
 
 The patch also gained one LVT hold cell (``BUFx2_ASAP7_75t_L``, credited
 10 ps at FF and charged 24 ps at SS from its Liberty at light load) for an
@@ -117,9 +118,10 @@ The second round's list on the first round's database and extraction
 ("New nets estimated" in these lines is the list's own wording; the new nets
 were in fact timed without wires, see above.)
 
-The group alone, without the delay cells, brought ``axi_clk``'s mean from
-486.5 to 437.2 ps and left ``s_axi_rdata[26]`` 88.0 ps after it (the bar is
-89.1 ps); that is why the delay cells ahead of the root came in.
+Read so, the group alone, without the delay cells, brought ``axi_clk``'s
+mean from 486.5 to 437.2 ps and left ``s_axi_rdata[26]`` 88.0 ps after it
+(the bar is 89.1 ps); that is why the delay cells ahead of the root came
+in.
 
 The write capture stage now launches about 110 ps earlier at SS into
 ``op_addr``, ``op_wdata`` and ``op_wstrb`` (``core_clk``), whose hold slack at
