@@ -102,8 +102,15 @@ $(TOP_DIR)/stamps/grouted.hash: $(TOP_DIR)/hold_shift.odb $(TOP_SDC) flow/route_
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/routed.hash: $(TOP_DIR)/grouted.odb $(TOP_SDC) flow/route.tcl flow/top_names.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
-$(TOP_DIR)/stamps/eco.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) flow/extract.tcl flow/top_eco.tcl flow/top_eco_list.tcl \
-		flow/top_eco_patch.tcl flow/top_eco_settings.tcl flow/wide_split.tcl $(TOP_FINISH_COMMON) FORCE
+TOP_ECO_SCRIPTS = flow/extract.tcl flow/top_eco.tcl flow/top_eco_list.tcl flow/top_eco_patch.tcl \
+	flow/top_eco_settings.tcl flow/wide_split.tcl
+$(TOP_DIR)/stamps/eco1.hash: $(TOP_DIR)/routed.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/eco2.hash: $(TOP_DIR)/eco1.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/eco3.hash: $(TOP_DIR)/eco2.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FINISH_COMMON) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/stamps/eco.hash: $(TOP_DIR)/eco3.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
 $(TOP_DIR)/stamps/final.hash: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/final.tcl $(TOP_FINISH_COMMON) FORCE
 	$(top_hash_inputs)
@@ -132,7 +139,8 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/stamps/routed.hash
 # hold chains from single-corner lists (flow/top_eco_list.tcl), legalized, and routed again on the kept guides.
 # Three rounds (flow/top_eco_settings.tcl, ROUNDS): the first from the routed database to eco1, the second from eco1
 # to eco2, the third from eco2 to eco3; then the threshold swaps alone on eco3's extraction, whose result is the
-# post-route stages' result, eco.odb.
+# post-route stages' result, eco.odb. Each round is a target of its own (top-eco1, top-eco2, top-eco3), so that a
+# build that stops between rounds goes on from the last round written.
 define top_eco_round
 	$(call top_stage,eco$(1)_rc,env $(TOP_ENV) EXTRACT_STAGE=$(2) $(OPENROAD) flow/extract.tcl)
 	$(call top_stage,eco$(1)_swap,env $(TOP_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/top_eco.tcl)
@@ -146,10 +154,13 @@ define top_eco_round
 	$(call top_stage,eco$(1)_patch,env $(TOP_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/top_eco_patch.tcl)
 	@cat $(TOP_DIR)/reports/eco$(1).txt
 endef
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco.hash
+$(TOP_DIR)/eco1.odb: $(TOP_DIR)/stamps/eco1.hash
 	$(call top_eco_round,1,routed)
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2.hash
 	$(call top_eco_round,2,eco1)
+$(TOP_DIR)/eco3.odb: $(TOP_DIR)/stamps/eco3.hash
 	$(call top_eco_round,3,eco2)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco.hash
 	$(call top_stage,eco4_rc,env $(TOP_ENV) EXTRACT_STAGE=eco3 $(OPENROAD) flow/extract.tcl)
 	$(call top_stage,eco4_swap,env $(TOP_ENV) ECO_ROUND=4 $(OPENROAD) flow/top_eco.tcl)
 	@cat $(TOP_DIR)/reports/eco4_swap.txt
@@ -184,7 +195,7 @@ $(TOP_DIR)/reports/timing_%.txt: $(TOP_DIR)/final.odb flow/corner_timing.tcl flo
 
 # TARGETS
 .PHONY: top-lane-estimate top-synth top-floorplan top-scan top-pdn top-place-global top-place
-.PHONY: top-stitch top-cts top-route-global top-route top-final top-gds top-timing top-finish
+.PHONY: top-stitch top-cts top-route-global top-route top-eco1 top-eco2 top-eco3 top-final top-gds top-timing top-finish
 top-lane-estimate: $(TOP_ESTIMATE_DIR)/spy_lane.lef
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -196,6 +207,9 @@ top-stitch: $(TOP_DIR)/stitched.odb
 top-cts: $(TOP_DIR)/hold_shift.odb
 top-route-global: $(TOP_DIR)/grouted.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco1: $(TOP_DIR)/eco1.odb
+top-eco2: $(TOP_DIR)/eco2.odb
+top-eco3: $(TOP_DIR)/eco3.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
 top-gds: $(TOP_DIR)/final.gds
 top-timing: $(TOP_TIMING_REPORTS)

@@ -54,9 +54,12 @@ set eco_hold_target_ps 10
 # fifth pass's second round at FF, across lane 3's record interface, rec_data[15] into the lane slice's out_data
 # read +6.25 ps on the views and -0.85 ps flat, and the slice's in_ready into the lane's rec_ready +10.37 ps and
 # -1.40 ps. Such a path is taken as eco_hold_lane_margin_ps worse than the views read it, and with the target's
-# 10 ps a path that the views read 11.8 ps above the flat timing still meets hold flat.
+# 10 ps a path that the views read up to the margin above the flat timing still meets hold flat. The margin was
+# 8 ps until the third round of that pass, whose flat hold at FF missed by 1.44 ps on lane 1's rec_valid through
+# the rec_ready pin, where the top on the views read +10.58 ps: 12.0 ps apart. The margin is now 14 ps, the widest
+# gap seen with 2 ps to spare. The cause of the gap is not traced; it is a measured allowance.
 set eco_lane_macro spy_lane
-set eco_hold_lane_margin_ps 8
+set eco_hold_lane_margin_ps 14
 # Each hold cell is the RVT two-drive buffer. Its Liberty delay at light load (1.4 to 5.8 fF, 5 to 20 ps input
 # slew) is 13 to 21 ps at FF and 24 to 42 ps at SS: the patch credits the smaller figure at FF and charges a larger
 # one than the table's at SS, for the wire.

@@ -341,16 +341,24 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LANE_OUT = build/signoff/spy_lane
 SIGNOFF_TOP_OUT = build/signoff/castres_spy
 SIGNOFF_FAILED = $(OWN_DIR)/signoff_failed.txt
-.PHONY: signoff
+.PHONY: signoff signoff-lane signoff-top
 signoff:
 	@mkdir -p $(OWN_DIR); rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/spy_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_LANE_OUT) \
-	    || echo "signoff spy_lane" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/castres_spy.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_TOP_OUT) \
-	    || echo "signoff castres_spy" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-lane
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks LANE_OUT=$(SIGNOFF_LANE_OUT) TOP_OUT=$(SIGNOFF_TOP_OUT) \
 	    || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+# Each level alone, so that the lane's run can go beside the top's build (scripts/release.sh). A failed run is
+# listed and the target still ends, so that the next step runs.
+signoff-lane:
+	@mkdir -p $(OWN_DIR)
+	$(SIGNOFF) run signoff/spy_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_LANE_OUT) \
+	    || echo "signoff spy_lane" >> $(SIGNOFF_FAILED)
+signoff-top:
+	@mkdir -p $(OWN_DIR)
+	$(SIGNOFF) run signoff/castres_spy.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_TOP_OUT) \
+	    || echo "signoff castres_spy" >> $(SIGNOFF_FAILED)
 
 # FAILING INPUTS
 # Each check must fail on an impossible limit or a broken input, and say why: a case is the target with its
