@@ -57,7 +57,11 @@ set eco_hold_target_ps 10
 # 10 ps a path that the views read up to the margin above the flat timing still meets hold flat. The margin was
 # 8 ps until the third round of that pass, whose flat hold at FF missed by 1.44 ps on lane 1's rec_valid through
 # the rec_ready pin, where the top on the views read +10.58 ps: 12.0 ps apart. The margin is now 14 ps, the widest
-# gap seen with 2 ps to spare. The cause of the gap is not traced; it is a measured allowance.
+# gap seen with 2 ps to spare. The gap comes from the lane's views (record lane_view_hold): write_timing_model
+# leaves the lane constraints' derates out of its hold constraints (on rec_ready at FF, 8.0 ps on the lane's
+# 159.8 ps clock path, 5% late, and 1.9 ps on its data path, 5% early) and times them at an ideal slew on the
+# lane's clock pin (3.6 ps at the 60 ps that the top gives lane 1 at FF); the path's own input slew gives 1.4 ps
+# back flat.
 set eco_lane_macro spy_lane
 set eco_hold_lane_margin_ps 14
 # Each hold cell is the RVT two-drive buffer. Its Liberty delay at light load (1.4 to 5.8 fF, 5 to 20 ps input

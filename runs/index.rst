@@ -261,6 +261,24 @@ views, so they are estimates.
      - 0
      - –
      - –
+   * - ``lane_view_hold``
+     - both
+     - lane views against flat hold at FF on the third round's database (scratch sessions)
+     - –
+     - –
+     - +10.58 on the views, -1.44 flat
+     - –
+     - –
+     - –
+   * - ``release_1_0``
+     - both
+     - release build from an empty build folder, in parts; first part (the lane) only
+     - see record
+     - –
+     - see record
+     - –
+     - –
+     - –
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -288,3 +306,6 @@ pass of the lane", and the top's fifth pass, with the idle power of the root
 gates on its first global route, in "Fifth pass of the top". Which clock
 estimate follows the routed wires, and a trim of the top's tree on global
 routes, are in "Trial: the top's tree trimmed on global routes".
+Why the lanes' views read hold across a lane's pins about 12 ps better than
+flat timing is in "Lane views against flat timing: hold on rec_ready", and
+the release build, its plan, split and parts, in "Release 1.0 build".

@@ -1,0 +1,102 @@
+Release 1.0 build
+=================
+
+Release 1.0 is built from a clean clone of commit ``efee202`` with an empty
+build folder, by ``scripts/release.sh``: both levels from the committed
+files, both sign-off runs under the release bars (``signoff run --release
+--record``), the own checks, the scan shift and the hand-off views. This
+record gives the plan, the split, and what each part of the build has made
+so far. **The release build is not finished**: its first part has run
+(below), and the design is not signed off from it.
+
+Plan
+----
+
+Each step's time, from the stage times (``reports/STAGE.seconds``) of the
+runs named, at the thread counts that the flow pins (eight for the lane and
+the top's placement stages, twelve for the top from the clock tree on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+     - Time
+     - From
+   * - ``lane``
+     - ``make finish LEVEL=spy_lane``: the lane to GDS, its views, timing at
+       every corner
+     - 5,012 s
+     - lane_pass5 (stages without the global route, whose time that build
+       did not keep)
+   * - ``signoff-lane``
+     - the lane's sign-off on three cores, beside the top's build
+     - 1,748 s (beside the top's build)
+     - lane_pass5
+   * - ``top-route``
+     - the top from synthesis to the routed database
+     - 8,422 s
+     - top_pass5
+   * - ``top-eco1``
+     - first post-route round
+     - about 5,400 s (3,962 s on the fifth pass, before the port clock list
+       and the slew target)
+     - top_pass5, top_pass5_round3
+   * - ``top-eco2``
+     - second post-route round
+     - 5,446 s
+     - top_pass5_round2
+   * - ``top-eco3``
+     - third post-route round
+     - 5,429 s
+     - top_pass5_round3
+   * - ``top-finish``
+     - closing swap, fill, GDS, timing at every corner
+     - 1,615 s
+     - top_pass5_round3
+   * - ``signoff-top``
+     - the top's sign-off on twelve cores
+     - 6,846 s alone (9,555 s beside the own checks)
+     - top_pass5_round2, top_pass5_round3
+   * - ``own-checks``
+     - the own checks of both levels, then the scan shift
+     - about 4,900 s beside sign-off (the flat checks and idle power; the
+       IR split waits for sign-off's report), and 1,375 s for the scan shift
+     - top_pass5_round3
+   * - ``views``
+     - ``make views``
+     - 358 s
+     - top_pass5_round3
+
+That is about 12 h 30 min from an empty build, so ``make signoff`` cannot
+finish in about six hours from an empty build on this machine. The three
+post-route rounds, whose patch routes every net again, are 4 h 30 min of
+it, and the top's sign-off about 1 h 55 min.
+
+Split
+-----
+
+The build is split at the steps of ``scripts/release.sh``. Each part starts
+the script again in the same checkout and build folder, with ``--until``
+naming the last step that fits; make goes on from the last stage that it
+finds current (its stamps are content hashes), and a sign-off step is done
+once its marker in ``build/release`` holds the commit and its report holds a
+verdict. Every result is still rebuilt from the committed files of one
+commit. The parts:
+
+1. ``lane`` and ``signoff-lane``: about 1 h 55 min.
+2. ``top-route``, ``top-eco1`` and ``top-eco2``: about 5 h 20 min.
+3. ``top-eco3``, ``top-finish``, ``signoff-top``, ``own-checks`` and
+   ``views``: about 5 h 40 min, or two parts if a session cannot take it.
+
+Part 1
+------
+
+The clone was made at 14:46 UTC on 2026-12-28 into a folder of its own,
+with ``build`` a link to an empty folder. A first start of ``scripts/release.sh
+--until top-eco1`` ran the lane's stages from synthesis to the scan stage
+and was stopped about 90 s in, during the lane's global placement, to stop
+after the lane instead (the session could not hold the top's route). The
+timed start, ``scripts/release.sh --until lane``, began at 14:50:17 UTC; make
+took the stages that the first start had finished as current, so the lane
+step's time leaves out about 90 s.

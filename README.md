@@ -29,7 +29,9 @@ The project's own checks still miss four targets at the top: flat,
 `core_clk` comes to 627.5 ps of insertion and 262.2 ps of skew at SS
 (targets 595 and 100 ps), flat hold misses by 1.44 ps at FF on one endpoint
 across lane 1's record interface, and the top's idle power is 99.0% of its
-load (target 15%).
+load (target 15%). Release 1.0 is being built from an empty build folder in
+parts (`runs/release_1_0.rst`); it is not finished, and no figure here comes
+from it yet.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -109,6 +111,21 @@ SRAMs' typical-only views.
   where the views read the path 10.58 ps: the lanes' views read `rec_ready`
   about 12 ps above the flat timing, more than the 8 ps margin
   (`runs/top_pass5_round3.rst`).
+* **Lane views against flat hold.** The 12.0 ps by which the views read
+  lane 1's `rec_ready` above flat timing at FF come from the views:
+  `write_timing_model` leaves the lane constraints' 5% derates out of the
+  hold constraints (8.0 ps on the lane's clock path, 1.9 ps on its data
+  path) and times them at an ideal clock slew (3.6 ps at the 60 ps that the
+  top gives). The post-route hold lists now take lane-pin paths 14 ps worse
+  than the views read them (8 ps before); no round has run with it yet
+  (`runs/lane_view_hold.rst`).
+* **Release build.** `scripts/release.sh` builds both levels from the
+  committed files, signs both off under the release bars, runs the own
+  checks and the scan shift and writes the views, timing each step. From an
+  empty build it takes about 12 h 30 min here (three post-route rounds that
+  route every net again are 4 h 30 min of it), so it runs in parts: the
+  script stops after the step that `--until` names and goes on from there
+  when started again (`runs/release_1_0.rst`).
 * **Top tree on global routes (trial).** The clock arrivals on the last
   global route follow the routed extraction closely (correlation 0.979, 8.5 ps
   rms, against 0.589 and 33.5 ps on placement parasitics), but a new global
@@ -218,7 +235,12 @@ make signoff                 # both sign-off runs with --record, then the own ch
 make hold-classes            # hold slack by class at every corner and mode, on the sign-off runs
 make idle-power-groups-top   # the top's idle power by kind of cell and register group
 make views                   # hand-off views of both levels in build/views
+scripts/release.sh --until STEP   # all of the above from an empty build, in timed steps, to STEP
 ```
+
+`make signoff` runs `make signoff-lane` and `make signoff-top`, which can
+also run alone. The top's post-route rounds are targets of their own
+(`make top-eco1`, `top-eco2`, `top-eco3`).
 
 Each stage writes `build/LEVEL/STAGE.odb` and reruns only when the content of
 its inputs changes.
@@ -247,7 +269,7 @@ a time (1,152 s in a clean clone with an empty HOME at commit `cc7b96d`).
 | `formal/` | Murphi models of the alignment buffer (`make model`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
-| `scripts/` | own checks: floorplan, scan shift, four-state, clocks, hold area, SLVT, idle power, IR split, flat timing |
+| `scripts/` | own checks: floorplan, scan shift, four-state, clocks, hold area, SLVT, idle power, IR split, flat timing; the release build |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan and clocking, integration notes, review table |
 | `runs/` | run table, records, layout pictures and `signoff.csv` |
