@@ -449,7 +449,11 @@ The views rest on these:
   Liberty of mode shift. The lane's clock-to-output arcs start from an
   ideal edge at its ``core_clk`` pin, the likely cause of 21 ps between flat
   setup and the top's own figure, which was not measured further (record
-  ``lane_lockup_bound``). The top's has no AXI arcs (see AXI clock).
+  ``lane_lockup_bound``). The lane's hold constraints leave out the 5%
+  derates of its constraints and are timed at an ideal clock slew, so hold
+  into a lane's inputs reads about 12 ps better on the views than flat at FF
+  (record ``lane_view_hold``); judge those paths flat or with that margin.
+  The top's has no AXI arcs (see AXI clock).
 * The SRAMs' views, which are typical only, so the top's Liberty and every
   top timing figure here are estimates. The SRAMs have no layout, and the
   top's GDS holds them empty.
@@ -460,7 +464,8 @@ The views rest on these:
 * The lane's fifth pass, signed off (record ``lane_pass5``), whose functional
   constraints carry the bound on its lockup crossing (record
   ``lane_lockup_bound``). The top's views come from whichever pass the top's
-  build holds when they are made, and no pass of the top is signed off.
+  build holds when they are made; its fifth pass with the third post-route
+  round and the closing swap is signed off (record ``top_pass5_round3``).
 
 The lane's LEF, Liberty, netlist and SDC in ``build/views/spy_lane`` are
 copies of the files in ``build/spy_lane/views`` that the top reads, made

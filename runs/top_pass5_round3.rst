@@ -268,6 +268,13 @@ on the round's own routes. ``make scan-shift LEVEL=castres_spy
 DB=build/castres_spy/final.odb`` flushes all eight chains (8,725 stages on
 chains 0 to 3 and 8,717 on 4 to 7, 48 bits checked each; 1,375 s).
 
+Views
+-----
+
+``make views`` on this run's databases and the lane's fifth pass built both
+levels' hand-off views (exit 0, 5 min 58 s, beside the CI rehearsal of
+``d1d00ca``).
+
 CI
 --
 

@@ -126,49 +126,13 @@ SRAMs' typical-only views.
   route every net again are 4 h 30 min of it), so it runs in parts: the
   script stops after the step that `--until` names and goes on from there
   when started again (`runs/release_1_0.rst`).
-* **Top tree on global routes (trial).** The clock arrivals on the last
-  global route follow the routed extraction closely (correlation 0.979, 8.5 ps
-  rms, against 0.589 and 33.5 ps on placement parasitics), but a new global
-  route of the same netlist moves each register's clock by 13.6 ps rms and
-  up to 83 ps, so a trim of the tree on the tree stage's own global routes did
-  not hold (the registers' 10th-90th percentile widened from 54 to 136 ps).
-  One round of trim on the last global route, with the existing cells locked
-  and only the changed nets routed again, kept the other clock nets as they
-  were and narrowed that percentile from 87.2 to 71.5 ps. It is not in the
-  flow yet (`runs/top_tree_routes_trial.rst`).
-* **Post-route stages in two rounds, port registers' clocks.** A second
-  round of swaps, lists and patch follows the first, and every net's wires
-  come off before each round's route. Each round's first list now finds the
-  port registers that stand off their clock's mean by more than 0.6 of
-  sign-off's bar: a late group is clocked again from its gate's root buffer
-  with one leaf a cluster and delay cells ahead of the root, an early
-  register takes delay cells on its clock pin, and every later list and the
-  patch make the same change, so the hold chains are sized on the moved
-  clocks. The patch also puts a repeater halfway to the loads of a net still
-  over the slew limit, and one LVT hold cell where the setup room takes no
-  RVT one. Run by hand on the fifth pass's first-round database (83 min, no
-  router violation): `core_clk`'s port registers came within the bar at
-  every corner, `axi_clk`'s at TT and FF but not at SS (97.7 ps against
-  89.1 ps: the three delay cells ahead of the group's root were chosen with
-  its new nets timed without wires, which read the group about 37 ps earlier
-  than routed); setup and hold met at every corner and mode in
-  sign-off; the slew misses went from 16 nets to four, two of them wide
-  placement buffers' nets of 113 and 119 loads. One of those was already
-  over at FF before the round, and the round's repeater step did not see it:
-  the patch read the extraction once for its two scenes, which left the fast
-  scene without wires. It now reads it for each scene, and the lists now
-  time the new clock nets on their placement estimate, which put the group
-  within 0.4 ps of its routed arrival in a check and would have taken no
-  delay cell (widest offset 66.2 ps); neither is run in a round yet
-  (`runs/top_pass5_round2.rst`).
-* **Post-route patch.** The stage after the threshold swaps
-  (`flow/top_eco_patch.tcl`) gives far clock sinks a leaf, splits wide nets
-  whose far loads see too much slew, repairs slew and puts hold chains ahead
-  of the endpoints on the fast corner's lists, then routes every net again on
-  its kept guides. On the fourth pass it took setup at SS from -68.1 to
-  -20.2 ps and hold at FF from -88.9 ps (750 endpoints under 2 ps) to
-  -14.6 ps (28 under 0), and routed with no violations in 15 iterations
-  (`runs/top_pass4.rst`).
+* **Post-route stages.** Three rounds of threshold swaps, lists and patch
+  follow the route, then a closing swap. Each round's lists find the port
+  registers off their clock's mean and clock them again, give far clock
+  sinks a leaf, split wide nets, repair slew to 15% under the limit and put
+  hold chains ahead of the fast corner's endpoints; every net is then routed
+  again on its kept guides (`runs/top_pass4.rst`, `runs/top_pass5_round2.rst`,
+  `runs/top_pass5_round3.rst`).
 * **Clock trees.** The floorplan document shares the 595 ps of flat
   `core_clk` insertion as 50 ps to the root, 220 ps of trunk, 300 ps in the
   lane and 25 ps of margin. The lane's tree in SLVT cells, without dummy
@@ -210,9 +174,11 @@ SRAMs' typical-only views.
   corner, netlist, SPEF and SDC into `build/views`; `doc/integration.rst`
   lists them. The top's Liberty model has no timing on its AXI ports, whose
   clock is generated inside the block. `make views` built both levels'
-  views from the databases of the runs named above (lane fifth pass, top
-  fifth pass with its second post-route round; 4 min 42 s,
-  `runs/top_pass5_round2.rst`).
+  views from the signed-off databases (lane fifth pass, top fifth pass with
+  its third post-route round and closing swap; 5 min 58 s beside a CI
+  rehearsal, `runs/top_pass5_round3.rst`). The lanes' views read hold
+  across a lane's pins about 12 ps better than flat timing at FF
+  (`runs/lane_view_hold.rst`).
 * Every miss stands in `signoff/pending` with its figure, and the checks that
   the project measures itself are in the records named above.
 * Mutant survivors that the bench does not kill are argued in
