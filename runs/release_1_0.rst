@@ -3,8 +3,9 @@ Release 1.0 build
 
 Release 1.0 is built from a clean clone of commit ``efee202`` with an empty
 build folder, by ``scripts/release.sh``: both levels from the committed
-files, both sign-off runs under the release bars (``signoff run --release
---record``), the own checks, the scan shift and the hand-off views. This
+files, both sign-off runs under the release bars (``signoff run
+--release``, which compares its figures with ``runs/signoff.csv``), the own
+checks, the scan shift and the hand-off views. This
 record gives the plan, the split, and what each part of the build has made
 so far. **The release build is not finished**: its first part has run
 (below), and the design is not signed off from it.

@@ -9,7 +9,9 @@
 # the steps: with --until the script stops after that step, and started again on the same build folder it goes
 # on. Make steps go on from the last stage that make finds current (its stamps are content hashes); a sign-off step
 # is done when its marker under build/release holds the checked-out commit and its report holds a verdict.
-# The lane's sign-off runs beside the top's build, on three cores, while the top's stages use eight to twelve.
+# The lane's sign-off runs beside the top's build, on RELEASE_LANE_JOBS cores (three), while the top's stages use
+# eight to twelve. Sign-off under the release bars compares its figures with runs/signoff.csv and does not write
+# it: the record is written by the runs of the passes that the README names.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -56,7 +58,7 @@ stop_after() { if [ "$until_step" = "$1" ]; then echo "release: stopped after $1
 signoff_done() { [ -f build/release/$1.done ] && [ "$(cat build/release/$1.done)" = "$commit" ]; }
 signoff_step() {
     local name=$1 config=$2 out=$3 jobs=$4
-    signoff run "$config" -j "$jobs" --release --record --out "$out"
+    signoff run "$config" -j "$jobs" --release --out "$out"
     local status=$?
     if python3 -c "import json,sys; sys.exit(0 if json.load(open('$out/report.json')).get('verdict') else 1)" \
             2>/dev/null; then
@@ -76,7 +78,8 @@ wait_lane() {
 step lane make finish LEVEL=spy_lane
 if ! signoff_done signoff-lane; then
     ( start=$(date +%s)
-      signoff_step signoff-lane signoff/spy_lane.toml build/signoff/spy_lane 3 > build/release/signoff-lane.log 2>&1
+      signoff_step signoff-lane signoff/spy_lane.toml build/signoff/spy_lane "${RELEASE_LANE_JOBS:-3}" \
+          > build/release/signoff-lane.log 2>&1
       status=$?
       printf 'signoff-lane %s %d s exit %d\n' "$(date -u -d @"$start" '+%F %T')" $(( $(date +%s) - start )) \
           "$status" >> "$times"
