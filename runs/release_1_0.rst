@@ -1,7 +1,8 @@
 Release 1.0 build
 =================
 
-Release 1.0 is built from a clean clone of commit ``efee202`` with an empty
+Release 1.0 is built from a clean clone of commit ``eed0972`` (started at
+``efee202``, see Part 1) with an empty
 build folder, by ``scripts/release.sh``: both levels from the committed
 files, both sign-off runs under the release bars (``signoff run
 --release``, which compares its figures with ``runs/signoff.csv``), the own
@@ -86,7 +87,8 @@ verdict. Every result is still rebuilt from the committed files of one
 commit. The parts:
 
 1. ``lane`` and ``signoff-lane``: about 1 h 55 min.
-2. ``top-route``, ``top-eco1`` and ``top-eco2``: about 5 h 20 min.
+2. ``top-route``, ``top-eco1`` and ``top-eco2``: about 5 h 20 min
+   (``scripts/release.sh --until top-eco2`` in the same clone).
 3. ``top-eco3``, ``top-finish``, ``signoff-top``, ``own-checks`` and
    ``views``: about 5 h 40 min, or two parts if a session cannot take it.
 
@@ -101,3 +103,34 @@ after the lane instead (the session could not hold the top's route). The
 timed start, ``scripts/release.sh --until lane``, began at 14:50:17 UTC; make
 took the stages that the first start had finished as current, so the lane
 step's time leaves out about 90 s.
+
+* ``lane``: 4,330 s, exit 0 (the stages' own times add up to 4,406 s with
+  the 83 s of the first start; the detailed route 3,136 s, against 3,833 s
+  beside the top's build on the fifth pass). The lane came out the same as
+  the signed-off fifth pass (record ``lane_pass5``): its Liberty views at
+  every corner and its GDS are equal byte for byte to that build's, its
+  SPEF differs only in the date line, and its route and final reports are
+  equal.
+* ``signoff-lane``, first start: stopped at once, ``SIGNOFF ERROR: CI and
+  releases compare figures with the record; write it in a run of your own``.
+  The script had asked for ``--release --record``; it now asks for
+  ``--release`` alone (``eed0972``). The clone was moved from ``efee202`` to
+  ``eed0972`` at 16:03:01 UTC. Between the two commits only the script,
+  records, documents and one comment in ``flow/top_eco_settings.tcl``
+  changed, none of them the lane's inputs: the script's ``make finish
+  LEVEL=spy_lane`` on ``eed0972`` found every lane stage current (0 s).
+  From here on the release is the build of ``eed0972``.
+* ``signoff-lane``, at 16:03:02 UTC on twelve cores, since nothing else
+  ran: **SIGNOFF PASS** under the release bars, 28 checks passed (frozen,
+  macros, antenna, rebuilt, levels and faults not applicable), 791 s,
+  exit 0; its record check found every main figure within 2% of
+  ``runs/signoff.csv``. Figures from its ``report.json``: setup +4.6 ps at
+  SS (+166.8 / +202.4 ps at TT / FF), hold +5.4 ps at FF (+16.8 / +29.4 ps
+  at TT / SS), the same in mode shift; clock-pin slew 37.7 ps; power 9.49 mW, of which the clock
+  3.95 mW; static drop 0.337%; 23,551 cells, 5,276.3 um2 of cells in a die
+  of 9,091.7 um2.
+
+The first part ended at 16:16:13 UTC. ``build/release/times.txt`` in the
+clone holds each step's start and time, and the clone stays at ``eed0972``
+for the later parts. The lane's own checks were started in the clone after
+it, ahead of their step (``make -k own-checks-lane OWN_THREADS=8``).

@@ -30,8 +30,10 @@ The project's own checks still miss four targets at the top: flat,
 (targets 595 and 100 ps), flat hold misses by 1.44 ps at FF on one endpoint
 across lane 1's record interface, and the top's idle power is 99.0% of its
 load (target 15%). Release 1.0 is being built from an empty build folder in
-parts (`runs/release_1_0.rst`); it is not finished, and no figure here comes
-from it yet.
+parts (`runs/release_1_0.rst`, commit `eed0972`): its first part rebuilt the
+lane equal to its fifth pass and signed it off under the release bars
+(**SIGNOFF PASS**, 28 checks); the top's parts have not run, so release 1.0
+is not made and the design is not signed off from it.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
