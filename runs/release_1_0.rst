@@ -133,4 +133,15 @@ step's time leaves out about 90 s.
 The first part ended at 16:16:13 UTC. ``build/release/times.txt`` in the
 clone holds each step's start and time, and the clone stays at ``eed0972``
 for the later parts. The lane's own checks were started in the clone after
-it, ahead of their step (``make -k own-checks-lane OWN_THREADS=8``).
+it, ahead of their step (``make -k own-checks-lane OWN_THREADS=8``,
+829 s, exit 0), and all passed, with the fifth pass's figures:
+``core_clk`` skew 48.1 / 42.2 / 40.1 ps and ``lnk_clk`` skew 26.3 / 21.1 /
+18.9 ps at SS / TT / FF (at most 80 ps), ``lnk_clk`` insertion 220.9 ps at
+SS (at most 350 ps); hold-repair area 1.64% at every corner and mode (1,184
+cells, 86.3 of 5,276.3 um2); SLVT 7.57% (2,193 of 28,954 cells); static drop
+0.337% on VDD and 0.285% on VSS; the 288 endpoints of the lane's crossings
+in mode shift each a scan flop's D pin with SE at 1, at every corner; idle
+power 9.3% of full load at TT (0.887 of 9.510 mW). The scan shift and the
+top's checks wait for their steps.
+
+Parts 2 and 3 have not run.

@@ -225,7 +225,7 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,152 s in a clean clone with an empty HOME at commit `cc7b96d`).
+a time (1,104 s in a clean clone with an empty HOME at commit `2af83fc`).
 
 ## Layout
 
