@@ -87,7 +87,10 @@ $(LEVEL_DIR)/stamps/grouted.hash: $(LEVEL_DIR)/hold_shift.odb $(LEVEL_SDC) flow/
 	$(hash_inputs)
 $(LEVEL_DIR)/stamps/routed.hash: $(LEVEL_DIR)/grouted.odb $(LEVEL_SDC) flow/route.tcl $(FINISH_COMMON) FORCE
 	$(hash_inputs)
-$(LEVEL_DIR)/stamps/eco.hash: $(LEVEL_DIR)/routed.odb flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl) $(FINISH_COMMON) FORCE
+$(LEVEL_DIR)/stamps/routed_rc.hash: $(LEVEL_DIR)/routed.odb flow/extract.tcl $(FINISH_COMMON) FORCE
+	$(hash_inputs)
+$(LEVEL_DIR)/stamps/eco.hash: $(LEVEL_DIR)/routed.odb $(LEVEL_DIR)/stamps/routed_rc.hash $(LEVEL_SDC) flow/eco.tcl \
+		$(wildcard flow/$(LEVEL)_eco.tcl) $(FINISH_COMMON) FORCE
 	$(hash_inputs)
 $(LEVEL_DIR)/stamps/final.hash: $(LEVEL_DIR)/eco.odb $(LEVEL_SDC) flow/final.tcl $(FINISH_COMMON) FORCE
 	$(hash_inputs)
@@ -107,8 +110,12 @@ $(LEVEL_DIR)/grouted.odb: $(LEVEL_DIR)/stamps/grouted.hash
 $(LEVEL_DIR)/routed.odb: $(LEVEL_DIR)/stamps/routed.hash
 	$(call run_stage,routed,env $(FLOW_ENV) $(OPENROAD) flow/route.tcl)
 	@cat $(LEVEL_DIR)/reports/routed.txt
-$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/stamps/eco.hash
+# The routed stage's parasitics, for the leakage recovery in the ECO stage, extracted in a session of their own.
+$(LEVEL_DIR)/routed.spef: $(LEVEL_DIR)/stamps/routed_rc.hash
+	$(call run_stage,routed_rc,env $(FLOW_ENV) EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
+$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/stamps/eco.hash $(LEVEL_DIR)/routed.spef
 	$(call run_stage,eco,env $(FLOW_ENV) $(OPENROAD) flow/eco.tcl)
+	@grep -v '^swap ' $(LEVEL_DIR)/reports/eco.txt
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/stamps/final.hash
 	$(call run_stage,final,env $(FLOW_ENV) $(OPENROAD) flow/final.tcl)
 	@cat $(LEVEL_DIR)/reports/final.txt

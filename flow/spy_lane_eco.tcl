@@ -15,3 +15,10 @@ set eco_swaps {
     {u_ref_pipeline.seed_energy[26]$_DFF_P_} SDFHx1_ASAP7_75t_R
     {u_ref_pipeline.u_seed_finder.flags_previous[13]$_DFF_P_} SDFHx1_ASAP7_75t_SL
 }
+
+# Leakage at SS, where the lane's idle power was 17.9% of its load on the fifth pass (limit 15%), 0.88 of its 1.55 mW
+# leakage and 0.52 mW of that in the SLVT clock tree. On the fifth pass's parasitics the recovery below read 14.3%
+# at SS, setup +3.6 ps at SS (+4.6 before) and hold +10.8 ps at FF (+5.4 before), and core_clk insertion 288.0 ps
+# at SS (281.6 before).
+set leakage_slack_ps 200
+set leakage_margin_ps 10

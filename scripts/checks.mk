@@ -195,9 +195,10 @@ hold-classes:
 # IDLE POWER
 # The bench runs on one level's final netlist with the other level in RTL, with cell models that Yosys writes from
 # the typical Liberty, and records the activity of that level's nets as SAIF. For the lane, u_lane0 alone is the
-# netlist (its module renamed), since eight netlists took hours to compile. Each level's standard-cell power at the
-# typical corner, with its own parasitics, is then compared between the idle and workload runs.
+# netlist (its module renamed), since eight netlists took hours to compile. Each level's standard-cell power at
+# every corner, with its own parasitics, is then compared between the idle and workload runs.
 POWER_DIR ?= $(OWN_DIR)/power
+POWER_CORNERS ?= SS TT FF
 POWER_CORNER ?= TT
 DESIGN_RTL = $(shell jq -r '.files[]' design.json)
 LANE_RTL = $(shell jq -r '.files[]' designs/spy_lane.json)
@@ -287,12 +288,13 @@ $(POWER_DIR)/%.saif: $$(@D)/obj/sim
 	    if ! grep -qx 'BENCH PASS' $(basename $@).log || grep -q 'BENCH FAIL' $(basename $@).log; then \
 	        tail -5 $(basename $@).log; rm -f $@; exit 1; fi
 
-POWER_RUNS = CORNER=$(POWER_CORNER) MODE=func IDLE_LIMIT_PCT=$(IDLE_PCT)
+# $(1) is the corner.
+POWER_RUNS = CORNER=$(1) MODE=func IDLE_LIMIT_PCT=$(IDLE_PCT)
 power_lane = NETLISTS=$(LANE_NETLIST) TOP=spy_lane SDC=constraints/spy_lane.func.sdc \
-	PARASITICS=$(subst CORNER,$(POWER_CORNER),$(LANE_PARASITICS)) ACTIVITY_SCOPE=$(power_scope_lane) \
+	PARASITICS=$(subst CORNER,$(1),$(LANE_PARASITICS)) ACTIVITY_SCOPE=$(power_scope_lane) \
 	IDLE_ACTIVITY=$(POWER_DIR)/lane/idle.saif WORKLOAD_ACTIVITY=$(POWER_DIR)/lane/workload.saif
 power_top = NETLISTS="$(TOP_NETLIST) $(POWER_DIR)/top/macros.v" TOP=castres_spy \
-	SDC=constraints/castres_spy.func.sdc PARASITICS=$(subst CORNER,$(POWER_CORNER),$(TOP_PARASITICS)) \
+	SDC=constraints/castres_spy.func.sdc PARASITICS=$(subst CORNER,$(1),$(TOP_PARASITICS)) \
 	ACTIVITY_SCOPE=$(power_scope_top) \
 	IDLE_ACTIVITY=$(POWER_DIR)/top/idle.saif WORKLOAD_ACTIVITY=$(POWER_DIR)/top/workload.saif
 
@@ -304,7 +306,8 @@ power_inputs_top = $(POWER_DIR)/top/macros.v
 check-idle-power-lane check-idle-power-top: check-idle-power-%: $(POWER_DIR)/%/idle.saif $(POWER_DIR)/%/workload.saif \
 		$$(power_inputs_$$*)
 	@mkdir -p $(OWN_DIR); failed=0; \
-	$(call own_check,power_$*,$(POWER_RUNS) $(power_$*) $(STA_RUN) scripts/idle_power.tcl); \
+	$(foreach corner,$(POWER_CORNERS),$(call own_check,power_$*_$(corner),$(call POWER_RUNS,$(corner)) \
+	    $(call power_$*,$(corner)) $(STA_RUN) scripts/idle_power.tcl);) \
 	exit $$failed
 
 # The top's idle and workload power by kind of cell and register group, on the check's inputs. It measures and
@@ -313,10 +316,26 @@ POWER_GROUPS_LOG = $(OWN_DIR)/power_groups_top.log
 .PHONY: idle-power-groups-top
 idle-power-groups-top: $(POWER_DIR)/top/idle.saif $(POWER_DIR)/top/workload.saif $(power_inputs_top)
 	@mkdir -p $(OWN_DIR)
-	env THREADS=$(OWN_THREADS) $(POWER_RUNS) $(power_top) HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' \
+	env THREADS=$(OWN_THREADS) $(call POWER_RUNS,$(POWER_CORNER)) $(call power_top,$(POWER_CORNER)) \
+	    HOLD_CELL_PATTERN='$(HOLD_CELL_PATTERN)' \
 	    $(STA_RUN) scripts/idle_power_groups.tcl > $(POWER_GROUPS_LOG) 2>&1 \
 	    || { grep ^Error $(POWER_GROUPS_LOG) || tail -3 $(POWER_GROUPS_LOG); exit 1; }
 	@sed -n '/^activity /,$$p' $(POWER_GROUPS_LOG)
+
+# SRAM POWER
+# Each SRAM's power in idle and under the workload at TT, on the power check's activity. The SRAMs have typical
+# views only, so the figures are estimates. It measures and judges nothing, so it is not one of the own checks.
+SRAM_POWER_LOG = $(OWN_DIR)/sram_power.log
+.PHONY: sram-power
+sram-power: $(POWER_DIR)/top/idle.saif $(POWER_DIR)/top/workload.saif
+	@mkdir -p $(OWN_DIR)
+	env THREADS=$(OWN_THREADS) CORNER=TT MODE=func NETLISTS=$(TOP_NETLIST) TOP=castres_spy \
+	    MACRO_LIBS="$(SRAM_LIBS) $(LANE_LIB)" SDC=constraints/castres_spy.func.sdc \
+	    PARASITICS=$(subst CORNER,TT,$(TOP_PARASITICS)) ACTIVITY_SCOPE=$(power_scope_top) \
+	    IDLE_ACTIVITY=$(POWER_DIR)/top/idle.saif WORKLOAD_ACTIVITY=$(POWER_DIR)/top/workload.saif \
+	    $(STA_RUN) scripts/sram_power.tcl > $(SRAM_POWER_LOG) 2>&1 \
+	    || { grep ^Error $(SRAM_POWER_LOG) || tail -3 $(SRAM_POWER_LOG); exit 1; }
+	@grep ^sram_power $(SRAM_POWER_LOG)
 
 # ALL
 # The lane's checks need only its own sign-off run, so they can run while the top is still being built.
@@ -371,13 +390,14 @@ BAD_CASES = \
 	"check-vt-lane SLVT_PCT=-1|slvt_share spy_lane .* FAIL" \
 	"check-ir-lane LANE_IR_PCT=0|ir_drop spy_lane .* FAIL" \
 	"check-shift-crossings CORNERS=SS HOLD_LOW=scan_en|shift_crossings spy_lane .* FAIL.* SE at 0" \
-	"check-idle-power-lane IDLE_PCT=0|idle_power spy_lane .* FAIL" \
+	"check-idle-power-lane POWER_CORNERS=TT IDLE_PCT=0|idle_power spy_lane .* FAIL" \
 	"check-clocks-flat CORNERS=SS MODES=func FLAT_SKEW='core_clk 0'|skew_core_clk .* FAIL" \
 	"check-hold-top CORNERS=SS MODES=func TOP_HOLD_PCT=-1|hold_repair_area castres_spy .* FAIL" \
 	"check-vt-top SLVT_PCT=-1|slvt_share castres_spy .* FAIL" \
 	"check-ir SUM_IR_PCT=0|ir_drop sum .* FAIL" \
 	"check-flat CORNERS=SS MODES=func FLAT_PARASITICS='$(TOP_PARASITICS)'|drivers lack parasitics" \
-	"check-idle-power-top IDLE_PCT=0|idle_power castres_spy .* FAIL"
+	"check-idle-power-top POWER_CORNERS=TT IDLE_PCT=0|idle_power castres_spy .* FAIL" \
+	"sram-power power_scope_top=power_trace/bench|is not annotated by"
 
 .PHONY: own-checks-bad
 own-checks-bad:
