@@ -241,32 +241,82 @@ Power
 -----
 
 Full load is the bench's workload and idle is the block disarmed with its
-clocks running, both at TT on the final netlist with its SPEF. The top's
-figures count its own standard cells, without the lanes and the SRAMs.
+clocks running, on the final netlist with its SPEF at each corner. The
+top's figures count its own standard cells, without the lanes and the
+SRAMs. The lane's figures are those of its fifth pass, before the leakage
+recovery that its ECO stage now makes (record ``lane_leakage``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Corner
      - Full load (mW)
      - Idle (mW)
      - Idle share
      - Record
    * - lane, each
+     - SS
+     - 8.627
+     - 1.546
+     - 17.9%
+     - ``lane_leakage``
+   * - lane, each
+     - TT
      - 9.510
      - 0.887
      - 9.3%
      - ``lane_pass5``
+   * - lane, each
+     - FF
+     - 12.591
+     - 1.105
+     - 8.8%
+     - ``lane_leakage``
    * - top's own cells
+     - SS
+     - 6.152
+     - 6.147
+     - 99.9%
+     - ``lane_leakage``
+   * - top's own cells
+     - TT
      - 6.355
      - 6.292
      - 99.0%
      - ``top_pass5_round3``
-   * - SRAM, each
-     - not measured
-     - not measured
-     -
-     -
+   * - top's own cells
+     - FF
+     - 8.555
+     - 8.477
+     - 99.1%
+     - ``lane_leakage``
+
+Each SRAM at TT, from its typical-only view and the same activity
+(``make sram-power``, record ``lane_leakage``), is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Full load (mW)
+     - Idle (mW)
+   * - input spy (256x128), each of 8
+     - 0.187 to 0.210
+     - 0.131
+   * - output spy (64x256), each of 8
+     - 0.139 to 0.140
+     - 0.131
+   * - record bank (256x128), each of 2
+     - 0.131
+     - 0.131
+   * - all 18
+     - 2.930
+     - 2.355
+
+An idle SRAM draws its leakage only, since its clock gate is closed. Under
+the bench's workload the record banks take three records, so their figure
+is their leakage too.
 
 Sign-off's power check gives 9.49 mW for the lane (record ``lane_pass5``)
 and 139.35 mW for the top with its lanes (record ``top_pass5_round3``), where
@@ -278,9 +328,9 @@ the bench's workload leaves the gated groups idle too. On the fifth pass's
 first global route the clock tree drew 64.6% of the idle figure (record
 ``top_pass5``).
 
-The SRAMs' power is not measured. The power runs read them as empty
-modules (record ``top_idle_power``), and the IR plan in Floorplan and
-clocking (Power grid) counts a planned figure for each active SRAM.
+The standard-cell power runs read the SRAMs as empty modules (record
+``top_idle_power``), and the IR plan in Floorplan and clocking (Power grid)
+counts a planned figure for each active SRAM.
 
 The static drop at the workload's power splits between the levels like
 this, each level within its share:

@@ -270,6 +270,15 @@ views, so they are estimates.
      - –
      - –
      - –
+   * - ``lane_leakage``
+     - both
+     - idle power at every corner on the fifth passes, and the lane's leakage recovery (scratch sessions)
+     - +3.61 (lane, scratch)
+     - –
+     - +10.84 (lane, scratch)
+     - –
+     - –
+     - –
    * - ``release_1_0``
      - both
      - release build from an empty build folder, in parts; first part (the lane) only
@@ -307,5 +316,7 @@ gates on its first global route, in "Fifth pass of the top". Which clock
 estimate follows the routed wires, and a trim of the top's tree on global
 routes, are in "Trial: the top's tree trimmed on global routes".
 Why the lanes' views read hold across a lane's pins about 12 ps better than
-flat timing is in "Lane views against flat timing: hold on rec_ready", and
+flat timing is in "Lane views against flat timing: hold on rec_ready", idle
+power at every corner and the lane's leakage recovery in "Idle power at
+every corner and the lane's leakage", and
 the release build, its plan, split and parts, in "Release 1.0 build".

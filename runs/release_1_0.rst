@@ -1,9 +1,9 @@
 Release 1.0 build
 =================
 
-Release 1.0 is built from a clean clone of commit ``eed0972`` (started at
-``efee202``, see Part 1) with an empty
-build folder, by ``scripts/release.sh``: both levels from the committed
+Release 1.0 is built from a clean clone of commit ``7072307`` (started at
+``efee202`` and moved to ``eed0972``, see Part 1, then to ``7072307``, see
+Part 2) with an empty build folder, by ``scripts/release.sh``: both levels from the committed
 files, both sign-off runs under the release bars (``signoff run
 --release``, which compares its figures with ``runs/signoff.csv``), the own
 checks, the scan shift and the hand-off views. This
@@ -144,4 +144,25 @@ in mode shift each a scan flop's D pin with SE at 1, at every corner; idle
 power 9.3% of full load at TT (0.887 of 9.510 mW). The scan shift and the
 top's checks wait for their steps.
 
-Parts 2 and 3 have not run.
+Part 2
+------
+
+``scripts/release.sh --until top-eco2`` started at 17:27:55 UTC in the same
+clone at ``eed0972``; the lane step found every stage current (1 s) and the
+top's route began. While it ran, the idle-power check was extended to every
+corner, and on the fifth passes the lane read 17.9% at SS, a miss (record
+``lane_leakage``). The top's route was stopped at 18:41:17 UTC, 74 min in,
+during its global route, and the clone was moved to ``7072307``, whose
+lane ECO stage recovers leakage at SS. Every top stage reads the lane's
+views, so the top is built again from synthesis on ``7072307``; its
+stopped stages are not part of the release.
+
+``scripts/release.sh --until top-eco1`` then started at 18:41:17 UTC:
+
+* ``lane``: 574 s, exit 0. Make found the lane's stages up to the route
+  current and ran the routed stage's extraction, the ECO stage (its
+  leakage recovery kept 817 leaf buffers in LVT and 8,948 cells in RVT;
+  8 went back; setup at SS +4.61 to +9.15 ps), fill and outputs, GDS,
+  views and timing. Flow timing at SS / TT / FF: setup +9.1 / +170.9 /
+  +206.9 ps, hold +33.9 / +18.7 / +9.5 ps, the same hold in mode shift;
+  ``core_clk`` insertion 288.0 ps at SS.

@@ -25,15 +25,18 @@ closing threshold swap (flow of `cc7b96d`, run by hand from the second
 round's database; `runs/top_pass5_round3.rst`) is **SIGNOFF PASS**, 29
 checks, with setup +5.0 ps at SS, hold +2.4 ps at FF, no pin over the slew
 limit and every port register within its clock's bar.
-The project's own checks still miss four targets at the top: flat,
-`core_clk` comes to 627.5 ps of insertion and 262.2 ps of skew at SS
-(targets 595 and 100 ps), flat hold misses by 1.44 ps at FF on one endpoint
-across lane 1's record interface, and the top's idle power is 99.0% of its
-load (target 15%). Release 1.0 is being built from an empty build folder in
-parts (`runs/release_1_0.rst`, commit `eed0972`): its first part rebuilt the
-lane equal to its fifth pass and signed it off under the release bars
-(**SIGNOFF PASS**, 28 checks); the top's parts have not run, so release 1.0
-is not made and the design is not signed off from it.
+The project's own checks still miss five targets: flat, `core_clk` comes
+to 627.5 ps of insertion and 262.2 ps of skew at SS (targets 595 and
+100 ps), flat hold misses by 1.44 ps at FF on one endpoint across lane 1's
+record interface, the top's idle power is 99.0% of its load at TT (target
+15%, missed at every corner), and the lane's idle power is 17.9% at SS
+(9.3% at TT), where its SLVT clock tree leaks. The lane's ECO stage now
+recovers that leakage after routing (`runs/lane_leakage.rst`, 14.3% at SS
+in scratch sessions); no signed-off lane has it yet. Release 1.0 is being
+built from an empty build folder in parts (`runs/release_1_0.rst`): the
+lane's part was built and signed off at commit `eed0972`, and the build
+moved to commit `7072307` for the leakage recovery, so release 1.0 is not
+made and the design is not signed off from it.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -44,7 +47,10 @@ for, are the first such change (`runs/top_idle_gating.rst`).
 
 Figures at SS 0.63 V 100 C with 27 ps uncertainty and 5% derates, hold at FF,
 unless noted. "Run" names the record in `runs/`. Top figures rest on the
-SRAMs' typical-only views.
+SRAMs' typical-only views. The runs were built from these commits:
+`lane_pass5` from `1789333`, `top_pass5_round3` from `cc7b96d`,
+`top_idle_gating` from `8ce247a`, `rtl_freeze` from `da3b575`, and
+`lane_leakage` measured the first two with the checks of `7072307`.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
@@ -58,7 +64,7 @@ SRAMs' typical-only views.
 | skew | 80 ps in a lane, 100 ps flat | core 48.1 ps, lnk 26.3 ps | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | lane_pass5, top_pass5_round3 |
 | insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.9 ps, core 281.6 ps | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | lane_pass5, top_pass5_round3 |
 | hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 6.03% at every corner and mode | lane_pass5, top_pass5_round3 |
-| idle power | at most 15% of full load | 9.3% at TT | 99.0% at TT with the root gates, 6.292 of 6.355 mW, on the sign-off netlist and parasitics (missed; 99.4% on the third pass) | lane_pass5, top_pass5_round3 |
+| idle power | at most 15% of full load at every corner | 17.9% / 9.3% / 8.8% at SS / TT / FF (missed at SS) | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | lane_leakage, lane_pass5, top_pass5_round3 |
 | static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.337%, VSS 0.285% | VDD 1.873%, VSS 1.993%; with the lane's, 2.211% and 2.279% | lane_pass5, top_pass5_round3 |
 | DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass5, top_pass5_round3 |
 | coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | lane_pass5, top_idle_gating |
@@ -121,6 +127,16 @@ SRAMs' typical-only views.
   top gives). The post-route hold lists now take lane-pin paths 14 ps worse
   than the views read them (8 ps before); no round has run with it yet
   (`runs/lane_view_hold.rst`).
+* **Idle power at every corner.** The idle-power check now runs at SS, TT
+  and FF. The lane misses at SS (17.9%), where 0.88 of its 1.55 mW idle is
+  leakage and 0.52 mW of that is in its SLVT clock tree. The lane's ECO stage
+  now takes the tree's leaf buffers to LVT and LVT cells with more than
+  200 ps of setup slack at SS to RVT, on the routed stage's own extraction,
+  and puts back swaps on paths under 10 ps. On the fifth pass this read
+  14.3% at SS, setup +3.6 ps at SS, hold +10.8 ps at FF and `core_clk`
+  insertion 288.0 ps (281.6 before) in scratch sessions. `make sram-power`
+  gives each SRAM's power, 0.131 mW idle and up to 0.210 mW under the
+  workload at TT (`runs/lane_leakage.rst`).
 * **Release build.** `scripts/release.sh` builds both levels from the
   committed files, signs both off under the release bars, runs the own
   checks and the scan shift and writes the views, timing each step. From an
@@ -202,6 +218,7 @@ make top-finish              # top to GDS on the lane's views
 make signoff                 # both sign-off runs with --record, then the own checks
 make hold-classes            # hold slack by class at every corner and mode, on the sign-off runs
 make idle-power-groups-top   # the top's idle power by kind of cell and register group
+make sram-power              # each SRAM's idle and workload power at TT (estimates)
 make views                   # hand-off views of both levels in build/views
 scripts/release.sh --until STEP   # all of the above from an empty build, in timed steps, to STEP
 ```
