@@ -48,8 +48,9 @@ lappend lines [format "swaps %d" [expr {[llength $eco_swaps] / 2}]]
 # LEAKAGE RECOVERY
 # A level that sets leakage_slack_ps in its ECO file has its leakage cut at SS, on the routed stage's extraction.
 # Every LVT cell off the clock network with more setup slack than that takes the RVT flavour, and every leaf buffer
-# of the clock tree (the tree's sink buffer, on register clock pins) the LVT one. Swapped cells on a path with less slack than
-# leakage_margin_ps then go back to their old flavour until no such path holds one.
+# of the clock tree (the tree's sink buffer, on register clock pins) the LVT one. A swap whose net then reads more
+# slew than leakage_slew_ps goes back, and so do swapped cells on a path with less slack than leakage_margin_ps
+# until no such path holds one.
 if {[info exists leakage_slack_ps]} {
     read_spef $out/routed.spef
     set ::clock_tree_built 1
@@ -85,6 +86,22 @@ if {[info exists leakage_slack_ps]} {
     }
     set picked [dict size $swapped]
 
+    # A weaker flavour slows its net's edges: a swapped cell whose net reads more than leakage_slew_ps at any pin
+    # goes back.
+    set slewed 0
+    foreach name [dict keys $swapped] {
+        set cell [get_cells $name]
+        set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        foreach pin [get_pins -quiet -of_objects $nets] {
+            if {[get_property $pin slew_max] > $leakage_slew_ps} {
+                swap_flavour $cell [dict get $swapped $name]
+                dict unset swapped $name
+                incr slewed
+                break
+            }
+        }
+    }
+
     set reverted 0
     while {1} {
         set back 0
@@ -105,8 +122,10 @@ if {[info exists leakage_slack_ps]} {
 
     set leaf_count 0
     dict for {name old} $swapped { if {$old eq $clock_leaf_buffer} { incr leaf_count } }
-    lappend lines [format "leakage: %d clock leaf buffers to LVT, %d cells to RVT over %g ps, %d back under %g ps" \
-        $leaves [expr {$picked - $leaves}] $leakage_slack_ps $reverted $leakage_margin_ps]
+    lappend lines [format "leakage: %d clock leaf buffers to LVT, %d cells to RVT over %g ps" \
+        $leaves [expr {$picked - $leaves}] $leakage_slack_ps]
+    lappend lines [format "leakage: %d back over %g ps of slew, %d back under %g ps of slack" \
+        $slewed $leakage_slew_ps $reverted $leakage_margin_ps]
     lappend lines [format "leakage: kept %d leaf buffers and %d cells" $leaf_count [expr {[dict size $swapped] - $leaf_count}]]
     # The timer's running worst slack goes stale over thousands of swaps, so the paths are searched again.
     set setup_after ""

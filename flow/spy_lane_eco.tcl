@@ -22,3 +22,6 @@ set eco_swaps {
 # at SS (281.6 before).
 set leakage_slack_ps 200
 set leakage_margin_ps 10
+# The first build of the recovery left 6 pins at SS over the 320 ps slew limit (331.1 ps at worst), on nets of
+# cells that it had taken to RVT. A swap now stays only while its net reads at most 15% under that limit.
+set leakage_slew_ps 272
