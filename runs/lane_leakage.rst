@@ -122,6 +122,18 @@ with its own extraction, kept 817 leaf buffers and 8,948 cells (8 went
 back) and read setup at SS from +4.61 to +9.15 ps, where the later capture
 clocks help the worst path.
 
+The release build's first lane with the stage (commit ``7072307``, record
+``release_1_0``) failed sign-off's electrical check: 6 pins over the
+320 ps slew limit at SS, the worst 331.1 ps at ``row_data[14]/SI``, each
+on the net of a cell that the stage had taken to RVT (``row_data[8]``, an
+SDFHx1 whose net read 270 ps as LVT in the flow's timer). A swapped cell
+whose net then reads more than 272 ps at any pin, 15% under the limit, now
+goes back before the slack check (``a77353a``). On the fifth pass's routed
+database that put back 4 swaps for slew and 8 for slack, and kept 817 leaf
+buffers and 8,944 cells; the flow's timer read the pins of that failure at
+270 ps again, and the remaining pins over 272 ps are those that the fifth
+pass already had (309.8 ps at worst, as sign-off read it then).
+
 The first version swapped cells in the database alone (``swapMaster``),
 which drops the nets' parasitics from the timer: the stage then read setup
 at -611 ps. Swaps now go through the timer (``replace_cell``). The timer's

@@ -19,11 +19,11 @@ spy_lane,core_area_um2,8241.34
 spy_lane,die_area_um2,9091.65
 spy_lane,excepted_endpoints,899
 spy_lane,exceptions,15
-spy_lane,hold_slack_ns,0.005409
+spy_lane,hold_slack_ns,0.009535
 spy_lane,max_delays_ns,0.891
 spy_lane,period_ns,0.891
-spy_lane,power_mw,9.49361
-spy_lane,setup_slack_ns,0.004607
+spy_lane,power_mw,8.90367
+spy_lane,setup_slack_ns,0.00915
 spy_lane,synth_cells,25318
 spy_lane,timed_endpoints,33186
 spy_lane,wire_length_um,280915
