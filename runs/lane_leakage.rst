@@ -150,6 +150,29 @@ record, and its own idle-power figures come from the release build
 misses. The top's idle share stays near 100% at every corner, for the
 reasons on its pending row.
 
+Probe: the recovered lane under the fifth-pass top
+--------------------------------------------------
+
+The flat checks were run at SS and FF in mode func with the recovered
+lane (the release build's, signed off with ``--record``) under the top of
+``top_pass5_round3``, which was built on the fifth-pass lane's views. This
+pair is not the build of any commit; it shows what the recovery moves at
+the lanes' pins. Flat ``core_clk`` insertion and skew read as before
+(627.5 and 262.2 ps at SS, 452.8 and 202.4 ps at FF): the latest and
+earliest registers are the top's. Flat setup at SS reads -60.7 ps
+(+4.6 ps before), on paths from the lanes' output registers to the output
+spy SRAMs: the recovery took ``ospy_ce`` and its output buffer to RVT,
+since the lane's own output budget left them more than 200 ps, and the
+fifth-pass top had used that time on its side of the pin. Flat hold at FF
+reads -3.3 ps on lane 1's ``rec_valid`` through ``rec_ready`` (-1.44 ps
+before), where the lanes' leaves now clock 2.7 ps later.
+
+The release build's top is built on the recovered lane's views, so its
+flow sees the later output arrivals and repairs its side of those paths.
+Whether it closes them is that build's result. The recovery trusts the
+lane's port budgets; where the top's side of a path needs more than its
+budget, the lane's port paths give no spare time any more.
+
 SRAM power
 ----------
 

@@ -1,9 +1,9 @@
 Release 1.0 build
 =================
 
-Release 1.0 is built from a clean clone of commit ``7072307`` (started at
-``efee202`` and moved to ``eed0972``, see Part 1, then to ``7072307``, see
-Part 2) with an empty build folder, by ``scripts/release.sh``: both levels from the committed
+Release 1.0 is built from a clean clone of commit ``d1146aa`` (started at
+``efee202`` and moved to ``eed0972``, see Part 1, then to ``7072307``,
+``a77353a`` and ``d1146aa``, see Part 2) with an empty build folder, by ``scripts/release.sh``: both levels from the committed
 files, both sign-off runs under the release bars (``signoff run
 --release``, which compares its figures with ``runs/signoff.csv``), the own
 checks, the scan shift and the hand-off views. This
@@ -166,3 +166,50 @@ stopped stages are not part of the release.
   views and timing. Flow timing at SS / TT / FF: setup +9.1 / +170.9 /
   +206.9 ps, hold +33.9 / +18.7 / +9.5 ps, the same hold in mode shift;
   ``core_clk`` insertion 288.0 ps at SS.
+* ``signoff-lane`` on three cores beside the top's route: **SIGNOFF FAIL**,
+  2,431 s. Electrical failed at SS in both modes, 6 pins over the 320 ps
+  slew limit, the worst 331.1 ps at ``row_data[14]/SI``, each on the net
+  of a cell that the recovery had taken to RVT. The top's route was
+  stopped 27 min in, and the recovery now puts back a swap whose net reads
+  more than 272 ps (``a77353a``, record ``lane_leakage``).
+
+``scripts/release.sh --until top-route`` then started at 19:22:48 UTC on
+``a77353a``:
+
+* ``lane``: 622 s, exit 0, from the routed stage's extraction on. The
+  recovery took 818 leaf buffers to LVT and 8,955 cells to RVT, put back 4
+  for slew and 8 for slack, and read setup at SS from +4.61 to +9.15 ps.
+  Flow timing is the same as above to the tenth of a picosecond.
+* ``signoff-lane`` on three cores beside the top's route: 27 checks
+  passed, and the record check failed alone: the lane's power, 8.90 mW,
+  is more than 2% under the recorded 9.49 mW, which is what the recovery
+  was for. Release runs compare their figures with ``runs/signoff.csv``
+  and do not write it, so the lane was signed off once more without the
+  release bars and with ``--record`` (``signoff run signoff/spy_lane.toml
+  -j 3 --record``, 2,469 s, into a folder of its own): **SIGNOFF PASS**,
+  27 checks. ``runs/signoff.csv`` with its figures was committed as
+  ``d1146aa``, the clone moved there at 21:05:06 UTC (records and the
+  figures file only), and the lane's release sign-off ran again with the
+  script's command (``signoff run signoff/spy_lane.toml -j 3 --release``):
+  **SIGNOFF PASS** under the release bars, 28 checks passed (frozen,
+  macros, antenna, rebuilt, levels and faults not applicable), 2,586 s
+  beside the top's route, exit 0, its marker holding ``d1146aa``. Figures
+  from its ``report.json``: setup +9.15 ps at SS, hold +9.5 ps at FF, power
+  8.90 mW (the clock 3.47 mW), static drop 0.336%, 28,954 cells placed,
+  5,276.3 um2 of cells; coverage 99.0% of lines and 98.6% of branches,
+  mutants 90.0% and 95.0% of the control set. The failed lane sign-off of
+  ``a77353a`` was taken off ``build/release/failed.txt``.
+* The lane's own checks, run in the clone on that sign-off's outputs
+  ahead of their step (``make -k own-checks-lane OWN_THREADS=2``): all
+  pass. ``core_clk`` skew 50.6 / 44.3 / 41.5 ps and ``lnk_clk`` skew 22.5 /
+  18.8 / 17.6 ps at SS / TT / FF, ``lnk_clk`` insertion 220.8 ps at SS;
+  hold-repair area 1.64% at every corner and mode; SLVT 4.75% (1,376 of
+  28,954 cells); drop 0.336% on VDD and 0.284% on VSS; the shift crossings'
+  288 endpoints at every corner; idle power 14.4% / 9.1% / 8.8% of full load
+  at SS / TT / FF (1.088 of 7.573, 0.808 of 8.920 and 1.034 of 11.698 mW).
+  The lane's scan shift on its final database (``make scan-shift
+  LEVEL=spy_lane DB=build/spy_lane/final.odb``) flushed all eight chains
+  (999 and 1,000 stages) in 23 s.
+
+.. image:: images/spy_lane_release_final.png
+   :alt: spy_lane routed, release build with the leakage recovery

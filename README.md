@@ -16,27 +16,25 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 Both levels are **SIGNOFF PASS**, but the design is **not closed**: four
 of the specification's targets that the project measures itself are still
 missed (below). Both levels have been taken from RTL to GDS with the
-project's own flow. The lane is **SIGNOFF PASS**: its fifth pass,
-rebuilt from the floor plan with its new clock tree and constraints and with
-three threshold swaps after routing (lane flow as at commit `1789333`),
-passed all 27 checks that apply (`runs/lane_pass5.rst`). The top's fifth
-pass, on the lane's fifth-pass views, with a third post-route round and a
-closing threshold swap (flow of `cc7b96d`, run by hand from the second
-round's database; `runs/top_pass5_round3.rst`) is **SIGNOFF PASS**, 29
-checks, with setup +5.0 ps at SS, hold +2.4 ps at FF, no pin over the slew
-limit and every port register within its clock's bar.
-The project's own checks still miss five targets: flat, `core_clk` comes
-to 627.5 ps of insertion and 262.2 ps of skew at SS (targets 595 and
-100 ps), flat hold misses by 1.44 ps at FF on one endpoint across lane 1's
-record interface, the top's idle power is 99.0% of its load at TT (target
-15%, missed at every corner), and the lane's idle power is 17.9% at SS
-(9.3% at TT), where its SLVT clock tree leaks. The lane's ECO stage now
-recovers that leakage after routing (`runs/lane_leakage.rst`, 14.3% at SS
-in scratch sessions); no signed-off lane has it yet. Release 1.0 is being
-built from an empty build folder in parts (`runs/release_1_0.rst`): the
-lane's part was built and signed off at commit `eed0972`, and the build
-moved to commit `7072307` for the leakage recovery, so release 1.0 is not
-made and the design is not signed off from it.
+project's own flow. The lane is **SIGNOFF PASS** under the release bars,
+28 checks, as built by the release build at commit `a77353a`: its fifth pass (`runs/lane_pass5.rst`)
+with a leakage recovery after routing that brought its idle power at SS from
+17.9% to 14.4% of its load (`runs/lane_leakage.rst`, `runs/release_1_0.rst`).
+The top's fifth pass, on the lane's fifth-pass views before that recovery,
+with a third post-route round and a closing threshold swap (flow of
+`cc7b96d`, run by hand from the second round's database;
+`runs/top_pass5_round3.rst`) is **SIGNOFF PASS**, 29 checks, with setup
++5.0 ps at SS, hold +2.4 ps at FF, no pin over the slew limit and every port
+register within its clock's bar.
+The project's own checks still miss four targets at the top: flat,
+`core_clk` comes to 627.5 ps of insertion and 262.2 ps of skew at SS
+(targets 595 and 100 ps), flat hold misses by 1.44 ps at FF on one endpoint
+across lane 1's record interface, and the top's idle power is 99.0% of its
+load at TT (target 15%, missed at every corner). These flat figures come
+from the fifth-pass lane. Release 1.0 is being built from an empty build
+folder in parts (`runs/release_1_0.rst`): its lane part is built and signed
+off, the top's parts are under way on the new lane's views, so release 1.0
+is not made and the design is not signed off from it.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -48,29 +46,30 @@ for, are the first such change (`runs/top_idle_gating.rst`).
 Figures at SS 0.63 V 100 C with 27 ps uncertainty and 5% derates, hold at FF,
 unless noted. "Run" names the record in `runs/`. Top figures rest on the
 SRAMs' typical-only views. The runs were built from these commits:
-`lane_pass5` from `1789333`, `top_pass5_round3` from `cc7b96d`,
-`top_idle_gating` from `8ce247a`, `rtl_freeze` from `da3b575`, and
-`lane_leakage` measured the first two with the checks of `7072307`.
+`release_1_0` (its lane part) from `a77353a`, `lane_pass5` from `1789333`,
+`top_pass5_round3` from `cc7b96d`, `top_idle_gating` from `8ce247a`,
+`rtl_freeze` from `da3b575`, and `lane_leakage` measured `lane_pass5` and
+`top_pass5_round3` with the checks of `7072307`.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +4.6 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | lane_pass5, top_pass5_round3 |
-| hold | every corner and mode | +5.4 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | lane_pass5, top_pass5_round3 |
+| core_clk setup | 0.891 ns | +9.2 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | release_1_0, top_pass5_round3 |
+| hold | every corner and mode | +9.5 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | release_1_0, top_pass5_round3 |
 | flat timing | met at every corner and mode | – | setup +4.6 ps at SS; hold -1.44 ps at FF in mode func on 1 endpoint across lane 1's record interface (missed), met at SS and TT and in mode shift | top_pass5_round3 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 on the fourth pass, 32,466 with the root gates | lane_pass4, rtl_freeze, top_idle_gating |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 7.57% | 3.93% | lane_pass5, top_pass5_round3 |
-| skew | 80 ps in a lane, 100 ps flat | core 48.1 ps, lnk 26.3 ps | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | lane_pass5, top_pass5_round3 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.9 ps, core 281.6 ps | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | lane_pass5, top_pass5_round3 |
-| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 6.03% at every corner and mode | lane_pass5, top_pass5_round3 |
-| idle power | at most 15% of full load at every corner | 17.9% / 9.3% / 8.8% at SS / TT / FF (missed at SS) | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | lane_leakage, lane_pass5, top_pass5_round3 |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.337%, VSS 0.285% | VDD 1.873%, VSS 1.993%; with the lane's, 2.211% and 2.279% | lane_pass5, top_pass5_round3 |
-| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass5, top_pass5_round3 |
-| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | lane_pass5, top_idle_gating |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | bench, top_idle_gating |
-| scan shift | every chain flushes | 8 of 8 | 8 of 8 (8,717 to 8,725 stages) | lane_pass5, top_pass5_round3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks | lane_pass5, top_pass5_round3 |
+| SLVT share | at most 32% | 4.75% | 3.93% | release_1_0, top_pass5_round3 |
+| skew | 80 ps in a lane, 100 ps flat | core 50.6 ps, lnk 22.5 ps | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | release_1_0, top_pass5_round3 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.8 ps, core 288.0 ps | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | release_1_0, top_pass5_round3 |
+| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 6.03% at every corner and mode | release_1_0, top_pass5_round3 |
+| idle power | at most 15% of full load at every corner | 14.4% / 9.1% / 8.8% at SS / TT / FF (17.9% at SS before the leakage recovery) | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | release_1_0, lane_leakage, top_pass5_round3 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.336%, VSS 0.284% | VDD 1.873%, VSS 1.993%; with the fifth-pass lane's, 2.211% and 2.279% | release_1_0, top_pass5_round3 |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | release_1_0, top_pass5_round3 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | release_1_0, top_idle_gating |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | release_1_0, top_idle_gating |
+| scan shift | every chain flushes | 8 of 8 (999 to 1,000 stages) | 8 of 8 (8,717 to 8,725 stages) | release_1_0, top_pass5_round3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks under the release bars | SIGNOFF PASS, 29 checks | release_1_0, top_pass5_round3 |
 
 ## Status
 
@@ -127,23 +126,30 @@ SRAMs' typical-only views. The runs were built from these commits:
   top gives). The post-route hold lists now take lane-pin paths 14 ps worse
   than the views read them (8 ps before); no round has run with it yet
   (`runs/lane_view_hold.rst`).
-* **Idle power at every corner.** The idle-power check now runs at SS, TT
-  and FF. The lane misses at SS (17.9%), where 0.88 of its 1.55 mW idle is
-  leakage and 0.52 mW of that is in its SLVT clock tree. The lane's ECO stage
-  now takes the tree's leaf buffers to LVT and LVT cells with more than
-  200 ps of setup slack at SS to RVT, on the routed stage's own extraction,
-  and puts back swaps on paths under 10 ps. On the fifth pass this read
-  14.3% at SS, setup +3.6 ps at SS, hold +10.8 ps at FF and `core_clk`
-  insertion 288.0 ps (281.6 before) in scratch sessions. `make sram-power`
-  gives each SRAM's power, 0.131 mW idle and up to 0.210 mW under the
-  workload at TT (`runs/lane_leakage.rst`).
+* **Idle power at every corner and the lane's leakage.** The idle-power
+  check now runs at SS, TT and FF. The fifth-pass lane missed at SS
+  (17.9%), where 0.88 of its 1.55 mW idle is leakage and 0.52 mW of that
+  is in its SLVT clock tree. The lane's ECO stage now takes the tree's leaf
+  buffers to LVT and LVT cells with more than 200 ps of setup slack at SS
+  to RVT, on the routed stage's own extraction, and puts back swaps whose
+  nets read more than 272 ps of slew or that lie on paths under 10 ps. Its
+  first build left 6 pins over the slew limit, which the slew rule mends.
+  Built and signed off in the release build (**SIGNOFF PASS** under the
+  release bars, 28 checks):
+  idle power 14.4% / 9.1% / 8.8% at SS / TT / FF, setup +9.2 ps at SS,
+  hold +9.5 ps at FF, `core_clk` insertion 288.0 ps (281.6 before).
+  `make sram-power` gives each SRAM's power, 0.131 mW idle and up to
+  0.210 mW under the workload at TT (`runs/lane_leakage.rst`,
+  `runs/release_1_0.rst`).
 * **Release build.** `scripts/release.sh` builds both levels from the
   committed files, signs both off under the release bars, runs the own
   checks and the scan shift and writes the views, timing each step. From an
   empty build it takes about 12 h 30 min here (three post-route rounds that
   route every net again are 4 h 30 min of it), so it runs in parts: the
   script stops after the step that `--until` names and goes on from there
-  when started again (`runs/release_1_0.rst`).
+  when started again. Its lane part is built and signed off with the
+  leakage recovery; the top's route on the new lane's views is its next
+  part (`runs/release_1_0.rst`).
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists find the port
   registers off their clock's mean and clock them again, give far clock
