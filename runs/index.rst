@@ -281,7 +281,7 @@ views, so they are estimates.
      - –
    * - ``release_1_0``
      - both
-     - release build from an empty build folder, in parts; first part (the lane) only
+     - release build from an empty build folder, in parts; the lane signed off under the release bars, the top routed
      - see record
      - –
      - see record

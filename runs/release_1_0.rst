@@ -8,8 +8,9 @@ files, both sign-off runs under the release bars (``signoff run
 --release``, which compares its figures with ``runs/signoff.csv``), the own
 checks, the scan shift and the hand-off views. This
 record gives the plan, the split, and what each part of the build has made
-so far. **The release build is not finished**: its first part has run
-(below), and the design is not signed off from it.
+so far. **The release build is not finished**: its lane is built and
+signed off and the top is routed (below); the design is not signed off from
+it.
 
 Plan
 ----
@@ -213,3 +214,21 @@ stopped stages are not part of the release.
 
 .. image:: images/spy_lane_release_final.png
    :alt: spy_lane routed, release build with the leakage recovery
+
+* ``top-route`` on the recovered lane's views, beside the lane's three
+  sign-off runs: 10,250 s, exit 0 (8,422 s planned alone). The stages'
+  own times: synthesis 24 s, floor plan 11 s, power grid 202 s, global
+  placement 400 s, placement 264 s, scan stitch 207 s, clock tree 654 and
+  273 s, shift hold 263 s, global route 3,391 s, detailed route 4,541 s.
+  At global route, before the post-route rounds: setup -96.7 ps at SS
+  (``core_rst_n_sync`` into ``core_rst``; the worst paths from lane 2's
+  pins -29.4 ps), hold -11.0 ps at SS, 33 wide nets split with 135
+  buffers, no overflow. The detailed route ended with no violation after
+  eight iterations, and no net breaks the antenna rule. The script ends an
+  ``--until`` part by waiting for its lane sign-off job, which was the
+  failed run of ``a77353a``, so its last line says that the lane's
+  sign-off did not pass; the run of ``d1146aa`` above passed.
+
+Part 2 ended at 22:24 UTC on 2026-12-28 with the routed top. The three
+post-route rounds (about 4 h 30 min) are the next part, then the top's
+finish, sign-off, the own checks and the views (about 4 h).

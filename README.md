@@ -32,9 +32,10 @@ The project's own checks still miss four targets at the top: flat,
 across lane 1's record interface, and the top's idle power is 99.0% of its
 load at TT (target 15%, missed at every corner). These flat figures come
 from the fifth-pass lane. Release 1.0 is being built from an empty build
-folder in parts (`runs/release_1_0.rst`): its lane part is built and signed
-off, the top's parts are under way on the new lane's views, so release 1.0
-is not made and the design is not signed off from it.
+folder in parts (`runs/release_1_0.rst`): its lane is built and signed off
+and its top is routed on the new lane's views, but the top's post-route
+rounds, finish and sign-off have not run, so release 1.0 is not made and the
+design is not signed off from it.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -147,9 +148,10 @@ SRAMs' typical-only views. The runs were built from these commits:
   empty build it takes about 12 h 30 min here (three post-route rounds that
   route every net again are 4 h 30 min of it), so it runs in parts: the
   script stops after the step that `--until` names and goes on from there
-  when started again. Its lane part is built and signed off with the
-  leakage recovery; the top's route on the new lane's views is its next
-  part (`runs/release_1_0.rst`).
+  when started again. Its lane is built and signed off with the leakage
+  recovery, and its top is routed on the new lane's views (0 router
+  violations, 10,250 s); the three post-route rounds are its next part
+  (`runs/release_1_0.rst`).
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists find the port
   registers off their clock's mean and clock them again, give far clock
