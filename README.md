@@ -139,6 +139,10 @@ SRAMs' typical-only views. The runs were built from these commits:
   release bars, 28 checks):
   idle power 14.4% / 9.1% / 8.8% at SS / TT / FF, setup +9.2 ps at SS,
   hold +9.5 ps at FF, `core_clk` insertion 288.0 ps (281.6 before).
+  Under the fifth-pass top, which was built on the old views, the
+  recovered lane reads flat setup -60.7 ps at SS on its output paths into
+  the output spy SRAMs and flat hold -3.3 ps at FF (a probe), so the top
+  must be built again on the new views, as the release build does.
   `make sram-power` gives each SRAM's power, 0.131 mW idle and up to
   0.210 mW under the workload at TT (`runs/lane_leakage.rst`,
   `runs/release_1_0.rst`).
