@@ -281,7 +281,7 @@ views, so they are estimates.
      - –
    * - ``release_1_0``
      - both
-     - release build from an empty build folder, in parts; the lane signed off under the release bars, the top routed
+     - release build from an empty build folder, in parts; the lane signed off under the release bars, the top built to GDS after three post-route rounds (flow setup +5.6 ps at SS, hold +2.0 ps at FF), its sign-off not run
      - see record
      - –
      - see record

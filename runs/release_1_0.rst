@@ -9,8 +9,9 @@ files, both sign-off runs under the release bars (``signoff run
 checks, the scan shift and the hand-off views. This
 record gives the plan, the split, and what each part of the build has made
 so far. **The release build is not finished**: its lane is built and
-signed off and the top is routed (below); the design is not signed off from
-it.
+signed off and the top is built to GDS with its timing at every corner
+(below), but the top's sign-off, the own checks and the views have not run;
+the design is not signed off from it.
 
 Plan
 ----
@@ -232,3 +233,149 @@ stopped stages are not part of the release.
 Part 2 ended at 22:24 UTC on 2026-12-28 with the routed top. The three
 post-route rounds (about 4 h 30 min) are the next part, then the top's
 finish, sign-off, the own checks and the views (about 4 h).
+
+Part 3
+------
+
+``scripts/release.sh --until top-eco3`` started at 23:27:11 UTC on
+2026-12-28 in the same clone at ``d1146aa``; the lane and ``top-route``
+steps found every stage current (1 s each). The three post-route rounds ran
+alone on the machine, each at the twelve threads that the flow pins. A
+second start, ``scripts/release.sh --until top-finish``, followed at
+03:40:08 UTC on 2026-12-29; it found the lane, the route and the three
+rounds current (1 to 2 s each) and ran the finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Planned
+   * - ``top-eco1``
+     - 5,350 s
+     - about 5,400 s
+   * - ``top-eco2``
+     - 4,779 s
+     - 5,446 s
+   * - ``top-eco3``
+     - 5,029 s
+     - 5,429 s
+   * - ``top-finish``
+     - 1,300 s
+     - 1,615 s
+
+Each round starts with a threshold swap on the routed stage's own
+extraction, then makes its lists (port clocks, hold in both modes, setup)
+and patches: repair buffers, hold cells and repeaters, a new global route
+of the changed nets and a detailed route of every net on its guides. From
+each round's reports (``reports/ecoN_swap.txt``, ``ecoN.txt`` and the lists'
+logs), at SS unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1
+     - Round 2
+     - Round 3
+   * - setup before the swap
+     - -104.2 ps
+     - -24.1 ps
+     - +12.1 ps
+   * - swaps (for setup, for slew)
+     - 235 (215, 20)
+     - 24 (23, 1)
+     - 0
+   * - setup and hold after the swap
+     - +5.1 ps, +5.2 ps
+     - +11.9 ps, +24.2 ps
+     - +12.1 ps, +25.5 ps
+   * - pins over the libraries' slew limit before the swap
+     - 187
+     - 1
+     - 0
+   * - hold list, func (endpoints, worst as listed)
+     - 197, -106.5 ps
+     - 22, -29.0 ps
+     - 5, +2.3 ps
+   * - hold list, shift
+     - 143, -24.7 ps
+     - 17, -29.0 ps
+     - 5, +2.3 ps
+   * - setup list
+     - 270 endpoints
+     - 30
+     - 6
+   * - pins over the 272 ps slew target before the patch
+     - 555
+     - 77
+     - 1
+   * - hold cells (endpoints)
+     - 503 (197)
+     - 32 (22)
+     - 5 (5)
+   * - slew repeaters, wide nets split
+     - 57, 1 (2 buffers)
+     - 2, 0
+     - 0, 0
+   * - new cells, nets changed
+     - 701, 1,102
+     - 48, 95
+     - 7, 21
+   * - detailed route
+     - 0 violations, peak 30.4 GB
+     - 0 violations
+     - 0 violations, peak 31.3 GB
+
+The hold lists take paths across lane pins 14 ps worse than the lanes'
+views read them, so their worst listed figures lie below the timer's; the
+third round's five endpoints are listed by that margin and are met in the
+timer. The port clock list of each round took the ``axi_clk`` group's
+buffers out and chose its leaves again (widest port register offset 74.3,
+66.6 and 66.8 ps at SS in the list, against sign-off's bar of 89.1 ps), and
+placed no delay cell ahead of the group's root.
+
+``top-finish`` ran the closing swap on the third round's routed wires (no
+swap: setup +5.6 ps, no pin over the slew limit), fill, outputs, GDS, the
+picture and the timing at every corner and mode, one session each on the
+flow's extraction. Flow timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold, func
+     - Hold, shift
+   * - SS
+     - +5.6 ps (``lane_idle[7]`` into ``drained``)
+     - +25.8 ps
+     - +25.8 ps
+   * - TT
+     - +164.8 ps
+     - +12.4 ps
+     - +12.4 ps
+   * - FF
+     - +231.4 ps
+     - +2.0 ps (lane 6's ``lane_copy[37]`` into ``lane_copy[20]``)
+     - +2.0 ps
+
+No endpoint violates at any corner or mode. The database holds 46,773
+cells, 105,595.5 um2. The flow's clock report at SS reads ``core_clk``
+from 316.6 ps (``u_bank0.axi_modify``) to 699.9 ps (``op_addr[6]``), 383.4
+ps apart, where the top of the fifth pass's third round read 319.6 to
+627.5 ps (``north_rec_data[422]``). A scratch session on ``final.odb`` at SS
+traced the late end: ``op_addr[6]`` hangs below the readback gate, a second
+gate and three leaf buffers in a row that the post-route rounds' clock-leaf
+lists added (``eco_clock_leaf_*``, 72.5 ps for the last alone). So flat
+``core_clk`` insertion is likely to read above the fifth pass's 627.5 ps at
+SS, which misses the 595 ps target already; the own checks after sign-off
+will measure it.
+
+.. image:: images/castres_spy_release_final.png
+   :alt: castres_spy routed, release build, after the third post-route round
+
+Part 3 ended at 04:02 UTC on 2026-12-29. The top's sign-off under the
+release bars (about 1 h 55 min on twelve cores), the own checks with the
+scan shift (about 1 h 45 min) and the views (about 6 min) are the next
+part: ``scripts/release.sh`` with no ``--until`` in the same clone.

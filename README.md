@@ -33,8 +33,9 @@ across lane 1's record interface, and the top's idle power is 99.0% of its
 load at TT (target 15%, missed at every corner). These flat figures come
 from the fifth-pass lane. Release 1.0 is being built from an empty build
 folder in parts (`runs/release_1_0.rst`): its lane is built and signed off
-and its top is routed on the new lane's views, but the top's post-route
-rounds, finish and sign-off have not run, so release 1.0 is not made and the
+and its top is built to GDS on the new lane's views, with setup +5.6 ps at
+SS and hold +2.0 ps at FF in the flow's timer, but the top's sign-off, the
+own checks and the views have not run, so release 1.0 is not made and the
 design is not signed off from it.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
@@ -154,7 +155,14 @@ SRAMs' typical-only views. The runs were built from these commits:
   script stops after the step that `--until` names and goes on from there
   when started again. Its lane is built and signed off with the leakage
   recovery, and its top is routed on the new lane's views (0 router
-  violations, 10,250 s); the three post-route rounds are its next part
+  violations, 10,250 s). The three post-route rounds took 5,350, 4,779 and
+  5,029 s (hold lists of 197, 22 and 5 endpoints, 0 router violations each)
+  and the finish 1,300 s: flow timing setup +5.6 / +164.8 / +231.4 ps and
+  hold +25.8 / +12.4 / +2.0 ps at SS / TT / FF, both modes met. The flow's
+  clock report at SS reads `core_clk` up to 699.9 ps, on a register below
+  three clock-leaf buffers that the rounds added (627.5 ps on the fifth
+  pass), so flat insertion is likely to miss by more than before. The top's
+  sign-off, the own checks and the views are its next part
   (`runs/release_1_0.rst`).
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists find the port
