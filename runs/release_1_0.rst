@@ -375,6 +375,56 @@ will measure it.
 .. image:: images/castres_spy_release_final.png
    :alt: castres_spy routed, release build, after the third post-route round
 
+A preview of the flat checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks read the top's sign-off run, which has not run. To see what
+they face, the flat timing check (SS and FF) and the flat clock check (SS),
+mode func, were run from the main checkout on a scratch folder that stands
+in for the top's sign-off run: the release's ``final.v``, the flow's single
+extraction ``final.spef`` in place of each corner's parasitics, and the
+Liberty copies of the fifth pass's sign-off run; the lane side is the
+release lane's sign-off run. These are scratch figures on the flow's
+extraction, not the release's own checks:
+
+.. code-block:: text
+
+   flat_setup_wns SS func       -57.9 ps (at least 0) FAIL
+   flat_hold_wns SS func         25.8 ps (at least 0) PASS
+   flat_setup_wns FF func       123.3 ps (at least 0) PASS
+   flat_hold_wns FF func          2.0 ps (at least 0) PASS
+   insertion_core_clk SS func   699.9 ps (at most 595) FAIL over 49846 registers
+   insertion_axi_clk  SS func   537.2 ps (at most 715) PASS over 148 registers
+   skew_core_clk      SS func   338.1 ps (at most 100) FAIL over 49846 registers
+
+* Flat hold at FF is met by 2.0 ps, where the fifth pass missed by 1.44 ps:
+  the 14 ps lane-pin margin of the hold lists holds on these wires.
+* Flat setup misses at SS on two endpoints, both behind cells of the lane
+  that its leakage recovery took to RVT:
+
+  - -57.9 ps from the top's ``scan_lockup_3`` into lane 0's scan input
+    (``u_align_buffer.slot_tag[0][16]/SI``): the lane's ``scan_in_buffer_3``,
+    BUFx2 in RVT, takes 153.9 ps behind a long wire. The lane's functional
+    constraints give ``scan_in`` a 300 ps budget, so the path is timed in
+    mode func although ``scan_en`` is held at 0 there.
+  - -6.25 ps from the spine's ``reset_n_out`` into lane 7's ``core_rst``
+    through ``core_rst_n``: the lane's ``input2685``, BUFx2 in RVT, takes
+    151.2 ps at 258.6 ps of input slew. The top on the lane's views reads
+    the same path at +56.55 ps (scratch session on ``final.odb``, SS), so
+    the views are about 63 ps optimistic there. By estimate, about 17 ps of
+    that are the lane constraints' 5% derates on the lane's data and clock
+    paths (about 107 and 237 ps in the flat path), which the views leave
+    out (record ``lane_view_hold``); the rest was not traced.
+
+  The recovery chose those cells because the lane's own port budgets showed
+  more than 200 ps of setup slack, the weakness that the probe of Part 2
+  found on the output spy paths. Taking the cells on port paths out of the
+  recovery is the fix at its cause. It changes the lane's ECO stage and so
+  every top stage after it, which is a new release build.
+* Flat ``core_clk`` insertion is 699.9 ps and skew 338.1 ps at SS, against
+  627.5 and 262.2 ps on the fifth pass: the latest register is
+  ``op_addr[6]``, below the clock-leaf chain above.
+
 Part 3 ended at 04:02 UTC on 2026-12-29. The top's sign-off under the
 release bars (about 1 h 55 min on twelve cores), the own checks with the
 scan shift (about 1 h 45 min) and the views (about 6 min) are the next

@@ -161,9 +161,14 @@ SRAMs' typical-only views. The runs were built from these commits:
   hold +25.8 / +12.4 / +2.0 ps at SS / TT / FF, both modes met. The flow's
   clock report at SS reads `core_clk` up to 699.9 ps, on a register below
   three clock-leaf buffers that the rounds added (627.5 ps on the fifth
-  pass), so flat insertion is likely to miss by more than before. The top's
-  sign-off, the own checks and the views are its next part
-  (`runs/release_1_0.rst`).
+  pass), so flat insertion is likely to miss by more than before. A scratch
+  preview of the flat checks on the flow's extraction (not the release's own
+  checks) reads flat hold met at FF (+2.0 ps, the 14 ps lane-pin margin
+  holds), flat setup missed at SS by 57.9 and 6.25 ps on two lane input
+  paths behind cells that the lane's leakage recovery took to RVT (the
+  views read one of them at +56.55 ps), and `core_clk` insertion 699.9 ps
+  and skew 338.1 ps at SS. The top's sign-off, the own checks and the views
+  are its next part (`runs/release_1_0.rst`).
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists find the port
   registers off their clock's mean and clock them again, give far clock
