@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
 # TESTS
-# The landing test: model tests, four-state check, bench and mutants on both levels with coverage at the top,
+# The landing test: model tests, four-state check, bench, coverage and mutants on both levels,
 # the bench again under the gated-clock watch, the lane through global placement with its floor plan check, and
 # early sign-off of both levels' constraints on the stitched lane and the top's netlist.
 .PHONY: test test-python test-xcheck test-function test-gates test-flow test-early
@@ -30,7 +30,7 @@ test-function-top:
 		--out build/signoff/castres_spy.function
 
 test-function-lane:
-	$(SIGNOFF) run signoff/spy_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/spy_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/spy_lane.function
 
 # CLOCK GATES
