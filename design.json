@@ -155,7 +155,8 @@
       "+test=replay",
       "+test=drain",
       "+test=lanereset",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,7 +81,8 @@
       "+test=axi",
       "+test=replay",
       "+test=drain",
-      "+test=lanereset"
+      "+test=lanereset",
+      "+test=stalls"
     ],
     "instance": "dut.u_lane0"
   },

@@ -136,7 +136,7 @@ module castres_spy_tb;
   bit started = 0;
   bit known_tests [string] = '{"workload": 1, "idle": 1, "alignment": 1, "framing": 1, "resets": 1, "storm": 1,
                                "axi": 1, "replay": 1, "drain": 1, "lanereset": 1, "vectors": 1,
-                               "calibrate": 1};
+                               "stalls": 1, "calibrate": 1};
 
   task automatic fail(string message);
     if (!finished) begin
@@ -167,8 +167,18 @@ module castres_spy_tb;
     end
   end
 
+  // A stopped link clock is held low from a falling edge of its source.
+  logic lnk_source [LANES];
+  bit link_stop [LANES] = '{default: 1'b0};
+  bit link_running [LANES] = '{default: 1'b1};
+
   for (genvar i = 0; i < LANES; i++) begin : link_clocks
-    link_clock_source source (.half_ps(LINK_HALF_PS[i]), .phase_ps(LINK_PHASE_PS[i]), .clk(lnk_clk[i]));
+    link_clock_source source (.half_ps(LINK_HALF_PS[i]), .phase_ps(LINK_PHASE_PS[i]), .clk(lnk_source[i]));
+
+    always @(negedge lnk_source[i])
+      link_running[i] <= !link_stop[i];
+
+    assign lnk_clk[i] = lnk_source[i] && link_running[i];
   end
 
   // The master's divider toggles the phase on every core cycle, so even core edges are AXI edges.
@@ -424,7 +434,7 @@ module castres_spy_tb;
         item.words = '0;
       else
         item.words = cluster_words(m.spy_framer.frame, spy_threshold);
-      item.index = 0;
+      item.index = m.live_count - 1;
       m.refs.push_back(item);
       wake(item.due);
     end
@@ -615,15 +625,8 @@ module castres_spy_tb;
         m = lanes[i];
         if (m == null)
           continue;
-        while (m.refs.size() > 0 && m.refs[0].due <= now) begin
-          crossing_t item;
-          item = m.refs.pop_front();
-          if (m.reference(item) > 0) begin
-            note_record(i, 0);
-            if (path_on)
-              fail("aged-out reference while the record path is modelled");
-          end
-        end
+        while (m.refs.size() > 0 && m.refs[0].due <= now)
+          m.store(m.refs.pop_front());
         if (m.lives.size() > 0 && m.lives[0].due <= now) begin
           crossing_t item;
           int outcome;
@@ -656,6 +659,13 @@ module castres_spy_tb;
             live_data[i] = {8{$urandom}};
             live_tag[i] = 12'($urandom);
           end
+        end
+
+        // the lookup of a cycle comes before its age-out
+        if (m.age_out() > 0) begin
+          note_record(i, 0);
+          if (path_on)
+            fail("aged-out reference while the record path is modelled");
         end
         if (m.refs.size() > 0)
           wake(m.refs[0].due);
@@ -1605,12 +1615,18 @@ module castres_spy_tb;
   localparam int MEET_SHIFT = 16;           // live shift that drives the changed crossing a few cycles late
   localparam int MEET_STALL = 2;            // stalled link words (7 core cycles) for the other cycle parity
   localparam int MEET_TRIALS = 8;
+  localparam int MEET_LIMIT = 14;           // trials for a lane whose first ones were never aimed by a measurement
   int clear_latency [2];                    // negedges from an IRQ clear call to tc_irq low, by the call's parity
 
   typedef struct {
     int lane;
     logic [11:0] tag;                       // of the changed live crossing
+    int want;
     bit on_time;                            // no pulse before the word mismatch
+    bit aimed;                              // arrival known when the crossing was placed
+    int arrival;                            // the arrival it was placed by
+    bit exact;                              // an early pulse measured the arrival
+    int measured;
   } meet_t;
   meet_t meets[$];
 
@@ -1692,6 +1708,9 @@ module castres_spy_tb;
       fail("IRQ clear cannot be placed after a same-cycle trial is scheduled");
     item.lane = lane;
     item.tag = m.lives[place].tag;
+    item.want = want;
+    item.aimed = known;
+    item.arrival = arrival;
     begin
       crossing_t moved;
       int ahead;
@@ -1729,7 +1748,6 @@ module castres_spy_tb;
     if (rise < 8 && last)
       fail($sformatf("lane %0d: interrupt pending after a clear that followed both mismatches", lane));
     item.on_time = rise == 8;
-    meets.push_back(item);
     irq_pending_model = last;
 
     // An early rise gives the age-out exactly, a fall after an on-time rise only a bound.
@@ -1739,8 +1757,28 @@ module castres_spy_tb;
     end else if (fall >= 0) begin
       arrival = first + 3 - stall - planned;
       known = 1;
+    end else if (known && want < 0) begin
+      arrival -= want;
     end
+    item.exact = rise < 8;
+    item.measured = arrival;
+    meets.push_back(item);
   endtask
+
+  // An on-time trial aimed at one cycle by the arrival that the trial just before it measured. The arrival can move
+  // by a cycle between trials, and a same-cycle age-out gives the pulses and records of one a cycle later, so this
+  // is as close as the ports show a meeting in one cycle.
+  function automatic bit meet_aimed(int t);
+    return t > 0 && meets[t].want == 0 && meets[t].on_time && meets[t].aimed && meets[t - 1].lane == meets[t].lane &&
+           meets[t - 1].exact && meets[t - 1].measured == meets[t].arrival;
+  endfunction
+
+  function automatic bit lane_aimed(int lane);
+    foreach (meets[t])
+      if (meets[t].lane == lane && meet_aimed(t))
+        return 1;
+    return 0;
+  endfunction
 
   // Each lane aims its changed crossing at the age-out, learning the arrival from how early the age-out pulse came.
   task automatic meet_sweep();
@@ -1761,13 +1799,14 @@ module castres_spy_tb;
       known = 0;
       arrival = 0;
       /*verilator unroll_disable*/
-      for (int k = 0; k < MEET_TRIALS; k++)
+      for (int k = 0; k < MEET_TRIALS || (k < MEET_LIMIT && !lane_aimed(i)); k++)
         meet_trial(i, (k % 2 == 1) ? 0 : -1, known, arrival);
     end
   endtask
 
-  // The aged-out reference goes to the record FIFO ahead of the word records of its cycle, so a trial with no early
-  // pulse whose aged-out record is banked first met in one cycle. Every lane must have had one.
+  // An aged-out record waits for the word record of a crossing looked up in its cycle or before it, so a trial with
+  // an early pulse banks the aged-out record first and one with an on-time interrupt the word record first. Every
+  // lane must have aimed a crossing at the age-out's cycle.
   task automatic meet_coverage();
     logic [31:0] data;
     logic [31:0] fields[$];
@@ -1801,15 +1840,216 @@ module castres_spy_tb;
         fail($sformatf("lane %0d: records of the same-cycle trial at tag %0d not banked", meets[t].lane,
                        meets[t].tag));
       if (debug)
-        $display("meet lane %0d tag %0d on time %0d aged record %0d word record %0d", meets[t].lane, meets[t].tag,
-                 meets[t].on_time, aged, word);
+        $display("meet lane %0d tag %0d want %0d on time %0d aged record %0d word record %0d", meets[t].lane,
+                 meets[t].tag, meets[t].want, meets[t].on_time, aged, word);
       if (meets[t].on_time && aged < word)
+        fail($sformatf("lane %0d: aged-out record banked ahead of the word record of tag %0d, looked up no later",
+                       meets[t].lane, meets[t].tag));
+      if (!meets[t].on_time && aged > word)
+        fail($sformatf("lane %0d: aged-out record banked after the word record of tag %0d, looked up later",
+                       meets[t].lane, meets[t].tag));
+      if (meet_aimed(t))
         met[meets[t].lane] = 1;
     end
     /*verilator unroll_disable*/
     for (int i = 0; i < LANES; i++)
       if (!met[i])
-        fail($sformatf("lane %0d: no live crossing met the age-out in one cycle", i));
+        fail($sformatf("lane %0d: no live crossing aimed at the age-out's cycle came on time", i));
+  endtask
+
+  // AGE-OUT INSIDE A WORD BURST
+  // A dropped live crossing A leaves its reference to age out when the second reference after it is stored. The next
+  // live crossing B differs in all eight words and is looked up k cycles before that age-out (0 to 8), so the aged-out
+  // record meets B's word records, and the live crossing C after B comes 9 cycles after it, as close as allowed. Every
+  // record must reach the banks. An earlier dropped crossing A0 ages out alone, which times the lane's age-outs
+  // against the link frames.
+  localparam int BURST_SHIFT = 12;          // live shift that keeps B unsent until it is placed
+  localparam int BURST_SPACING = 9;
+  localparam int BURST_K [LANES][2] = '{'{1, 8}, '{2, 0}, '{3, 6}, '{4, 8}, '{5, 0}, '{6, 3}, '{7, 8}, '{8, 0}};
+  localparam int NEXT_MATCHING = 0;
+  localparam int NEXT_DIFFERING = 1;
+  localparam int NEXT_UNPAIRED = 2;
+
+  typedef struct {
+    int lane;
+    int k;
+    int next;
+    logic [11:0] aged_tag;
+    logic [11:0] burst_tag;
+    logic [11:0] next_tag;                  // as sent
+  } burst_t;
+  burst_t bursts[$];
+
+  task automatic burst_trial(int lane, int k, int next);
+    lane_model m;
+    burst_t item;
+    int base;
+    int guard;
+    int rise;
+    real aged_row7;
+    real offset;                            // from row 7 of a reference on the link to the drive meeting its age-out
+    m = lanes[lane];
+    item.lane = lane;
+    item.k = k;
+    item.next = next;
+    clear_irq();
+    cycles(4);
+    if (tc_irq !== 1'b0)
+      fail("tc_irq high before an age-out burst trial");
+    base = m.live_count;
+    plan(lane, 1, 1, PLAN_DROP);
+    plan(lane, 3, 3, PLAN_DROP);
+    plan(lane, 4, 4, PLAN_XOR, '1);
+    plan(lane, 4, 4, PLAN_SHIFT, '0, BURST_SHIFT);
+    if (next == NEXT_DIFFERING)
+      plan(lane, 5, 5, PLAN_XOR, word_mask(2, 32'h0000_0010) | word_mask(6, 32'h4000_0000));
+    if (next == NEXT_UNPAIRED)
+      plan(lane, 5, 5, PLAN_TAG, '0, 12'h800);
+
+    // age-out of A0, stored with the reference of A
+    aged_row7 = -1.0;
+    rise = -1;
+    guard = 0;
+    while (rise < 0) begin
+      cycles(1);
+      foreach (m.refs[n])
+        if (m.refs[n].index == base + 3 && aged_row7 < 0) begin
+          aged_row7 = m.refs[n].due - REF_LATENCY * period_ns;
+          item.aged_tag = m.refs[n].tag;
+        end
+      if (tc_irq === 1'b1)
+        rise = core_cycle;
+      guard++;
+      if (guard > 6 * CROSSING)
+        fail($sformatf("lane %0d: no age-out before an age-out burst trial", lane));
+    end
+    offset = $realtime - 8 * period_ns - aged_row7;
+    if (aged_row7 < 0 || offset < 8 * period_ns || offset > 24 * period_ns)
+      fail($sformatf("lane %0d: age-out seen %0.3f ns after row 7 of the reference that caused it", lane, offset));
+
+    // B and C placed against the age-out of A, stored with the reference of C
+    guard = 0;
+    forever begin
+      int stored;
+      int burst;
+      int following;
+      stored = -1;
+      burst = -1;
+      following = -1;
+      cycles(1);
+      foreach (m.refs[n])
+        if (m.refs[n].index == base + 5)
+          stored = n;
+      foreach (m.lives[n]) begin
+        if (m.lives[n].index == base + 4)
+          burst = n;
+        if (m.lives[n].index == base + 5)
+          following = n;
+      end
+      if (stored >= 0 && burst >= 0 && following >= 0) begin
+        crossing_t moved;
+        int ahead;
+        ahead = int'((m.refs[stored].due - REF_LATENCY * period_ns + offset - $realtime) / period_ns);
+        if (ahead - k < 1 || following != burst + 1)
+          fail($sformatf("lane %0d: age-out burst trial cannot be placed", lane));
+        moved = m.refs[stored];
+        moved.due = $realtime + ahead * period_ns - period_ns / 4;
+        m.refs[stored] = moved;
+        wake(moved.due);
+        moved = m.lives[burst];
+        moved.due = $realtime + (ahead - k) * period_ns - period_ns / 4;
+        item.burst_tag = moved.tag;
+        m.lives[burst] = moved;
+        wake(moved.due);
+        moved = m.lives[following];
+        moved.due = $realtime + (ahead - k + BURST_SPACING) * period_ns - period_ns / 4;
+        item.next_tag = moved.tag;
+        m.lives[following] = moved;
+        break;
+      end
+      guard++;
+      if (guard > 4 * CROSSING)
+        fail($sformatf("lane %0d: crossings of an age-out burst trial never scheduled", lane));
+    end
+    if (debug)
+      $display("burst lane %0d k %0d next %0d tags %0d %0d %0d", lane, k, next, item.aged_tag, item.burst_tag,
+               item.next_tag);
+    bursts.push_back(item);
+
+    // The reference of an unpaired C ages out two crossings later, and it must not meet the next trial's IRQ clear.
+    crossings(next == NEXT_UNPAIRED ? 3 : 2);
+  endtask
+
+  task automatic burst_sweep();
+    bursts.delete();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < LANES; i++)
+        burst_trial(i, BURST_K[i][round], (i + round) % 3);
+    end
+  endtask
+
+  function automatic string field_text(logic [31:0] field);
+    return $sformatf("kind %0d tag %0d word %0d", field[16:15], field[11:0], field[14:12]);
+  endfunction
+
+  // The lane, kind, word and tag fields of every record from one burst trial, in the order the rules give them
+  task automatic check_bursts();
+    logic [31:0] data;
+    logic [31:0] fields[$];
+    int drops [LANES];
+    reg_read(REG_RECORD_COUNT, data);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < int'(data[9:0]); n++) begin
+      logic [31:0] field;
+      reg_read(bank_address(n, 2), field);
+      fields.push_back(field);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(lane_status(i), data);
+      drops[i] = data[31:16];
+    end
+    foreach (bursts[t]) begin
+      logic [31:0] expected[$];
+      logic [31:0] found[$];
+      int first;
+      /*verilator unroll_disable*/
+      for (int w = 0; w < 8; w++)
+        expected.push_back({12'd0, 3'(bursts[t].lane), KIND_WORD, 3'(w), bursts[t].burst_tag});
+      expected.push_back({12'd0, 3'(bursts[t].lane), KIND_REFERENCE, 3'd0, bursts[t].aged_tag});
+      if (bursts[t].next == NEXT_DIFFERING) begin
+        expected.push_back({12'd0, 3'(bursts[t].lane), KIND_WORD, 3'd2, bursts[t].next_tag});
+        expected.push_back({12'd0, 3'(bursts[t].lane), KIND_WORD, 3'd6, bursts[t].next_tag});
+      end
+      if (bursts[t].next == NEXT_UNPAIRED)
+        expected.push_back({12'd0, 3'(bursts[t].lane), KIND_LIVE, 3'd0, bursts[t].next_tag});
+      first = -1;
+      foreach (fields[n])
+        if (fields[n][19:17] == bursts[t].lane) begin
+          if (first < 0 && fields[n] == expected[0])
+            first = found.size();
+          found.push_back(fields[n]);
+        end
+      if (first < 0)
+        fail($sformatf("lane %0d: no word 0 record of tag %0d, age-out %0d cycles after its lookup", bursts[t].lane,
+                       bursts[t].burst_tag, bursts[t].k));
+      foreach (expected[e]) begin
+        string banked;
+        if (first + e < found.size() && found[first + e] == expected[e])
+          continue;
+        banked = first + e < found.size() ? {"banked ", field_text(found[first + e])} : "nothing more banked";
+        fail({$sformatf("lane %0d, age-out %0d cycles after the lookup of tag %0d, next live crossing %0d later: ",
+                        bursts[t].lane, bursts[t].k, bursts[t].burst_tag, BURST_SPACING),
+              $sformatf("%s, expected %s; %0d lane record drops", banked, field_text(expected[e]),
+                        drops[bursts[t].lane])});
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LANES; i++)
+      if (drops[i] != 0)
+        fail($sformatf("lane %0d: %0d record drops in the age-out burst trials", i, drops[i]));
   endtask
 
   task automatic test_alignment();
@@ -1868,6 +2108,17 @@ module castres_spy_tb;
     crossings(4);
     quiesce();
     disarm();
+    check_records();
+
+    // aged-out references inside word bursts
+    resume();
+    arm_and_sync();
+    burst_sweep();
+    quiesce();
+    disarm();
+    wait_drained();
+    cycles(REACH_CYCLES);
+    check_bursts();
     check_records();
 
     // a word mismatch and an aged-out reference in one cycle
@@ -2917,6 +3168,180 @@ module castres_spy_tb;
     run_replay(0, 0, 1);
   endtask
 
+  // FRAMES STALLED ACROSS THE END OF A CAPTURE
+  // Links stop inside frames that started in CAPTURING, and the capture ends by a freeze or a disarm. Once the spies
+  // are AXI's, AXI writes the rest of each stalled frame's slot, and the links then send the rest of their frames
+  // while AXI reads another slot of the same spies. No lane write may reach a spy that AXI owns.
+  localparam int STALL_WAIT = 200;          // core cycles from the end of the capture to the AXI writes
+  localparam int STALL_SETTLE = 40;         // core cycles from the last row on the link to its spy write
+  localparam int STALLED = 3;
+  localparam int STALL_LANE [2][STALLED] = '{'{0, 2, 5}, '{0, 3, 6}};
+  localparam int STALL_ROW [2][STALLED] = '{'{1, 3, 6}, '{4, 2, 5}};
+  localparam int FINISH_LANE = 1;           // runs on, and is inside a frame at the freeze
+
+  function automatic logic [31:0] stall_fill(logic [15:0] address);
+    return {~address, address} ^ 32'hC3A5_5A3C;
+  endfunction
+
+  task automatic check_stalled_rows(int lane, int slot, int first, string what);
+    /*verilator unroll_disable*/
+    for (int r = first; r < ROWS; r++) begin
+      /*verilator unroll_disable*/
+      for (int h = 0; h < 2; h++) begin
+        /*verilator unroll_disable*/
+        for (int d = 0; d < 4; d++) begin
+          logic [15:0] address;
+          logic [31:0] data;
+          logic [1:0] response;
+          address = input_spy_address(lane, slot, r, h, d);
+          axi_read(address, data, response);
+          if (response != OKAY || data != stall_fill(address))
+            fail($sformatf("%s: lane %0d slot %0d row %0d half %0d dword %0d reads %08h with %0d, written %08h",
+                           what, lane, slot, r, h, d, data, response, stall_fill(address)));
+        end
+      end
+    end
+  endtask
+
+  // Variant 0 ends the capture by a freeze, variant 1 by a disarm.
+  task automatic stalled_capture(int variant);
+    logic [31:0] status [STALLED];
+    logic [11:0] finish_tag;
+    string what;
+    string refused;
+    int guard;
+    what = variant == 0 ? "frame stalled across a freeze" : "frame stalled across a disarm";
+    arm_and_sync();
+    clear_irq();
+    pulse_crossing_zero();
+    expect_state(CAPTURING, "capture before the stalls");
+    crossings(2);
+
+    // links held inside frames, then the capture ends
+    /*verilator unroll_disable*/
+    for (int j = 0; j < STALLED; j++)
+      lanes[STALL_LANE[variant][j]].halt_row = STALL_ROW[variant][j] + 1;
+    guard = 0;
+    forever begin
+      bit held;
+      held = 1;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < STALLED; j++)
+        held &= lanes[STALL_LANE[variant][j]].row_out == STALL_ROW[variant][j] + 1;
+      if (held && lanes[FINISH_LANE].row_out == 5)
+        break;
+      cycles(1);
+      guard++;
+      if (guard > 4 * CROSSING)
+        fail("links never held inside frames");
+    end
+    finish_tag = 12'(lanes[FINISH_LANE].spy_framer.frame_tag);
+    if (variant == 0) begin
+      freeze();
+      expect_state(FROZEN, what);
+    end else begin
+      disarm();
+      expect_state(DISARMED, what);
+    end
+    cycles(STALL_WAIT);
+
+    // a frame under way at the freeze is written in full
+    if (variant == 0) begin
+      logic [31:0] data;
+      int whole;
+      reg_read(lane_input_spy(FINISH_LANE), data);
+      whole = find_frame(lanes[FINISH_LANE], finish_tag);
+      if (data[27:16] != finish_tag || whole < 0)
+        fail($sformatf("lane %0d input spy newest tag %0d, the frame under way at the freeze has %0d", FINISH_LANE,
+                       data[27:16], finish_tag));
+      check_input_slot(FINISH_LANE, data[3:0], lanes[FINISH_LANE].frames[whole], 1);
+    end
+
+    // rows sent before the stall are in the slot, and AXI writes the rest of it
+    /*verilator unroll_disable*/
+    for (int j = 0; j < STALLED; j++) begin
+      int lane;
+      int row;
+      int slot;
+      lane = STALL_LANE[variant][j];
+      row = STALL_ROW[variant][j];
+      reg_read(lane_input_spy(lane), status[j]);
+      slot = (int'(status[j][3:0]) + 1) % 16;
+      /*verilator unroll_disable*/
+      for (int r = 0; r <= row; r++) begin
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++)
+          expect_reg(input_spy_address(lane, slot, r, h, 0), 32'hFFFF_FFFF,
+                     lanes[lane].frame[256 * r + 128 * h +: 32], $sformatf("%s, lane %0d row %0d", what, lane, r));
+      end
+      /*verilator unroll_disable*/
+      for (int r = row; r < ROWS; r++) begin
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++) begin
+          /*verilator unroll_disable*/
+          for (int d = 0; d < 4; d++)
+            reg_write(input_spy_address(lane, slot, r, h, d), stall_fill(input_spy_address(lane, slot, r, h, d)));
+        end
+      end
+      check_stalled_rows(lane, slot, row, {what, ", written by AXI"});
+    end
+
+    // The rest of each frame, with reads of the lane's newest slot meeting its rows. A refused read is reported
+    // after the slots are checked, which shows what the rows did.
+    refused = "";
+    /*verilator unroll_disable*/
+    for (int j = 0; j < STALLED; j++) begin
+      int lane;
+      int newest;
+      int n;
+      int sent;
+      logic [2047:0] frame;
+      lane = STALL_LANE[variant][j];
+      newest = find_frame(lanes[lane], status[j][27:16]);
+      if (newest < 0)
+        fail($sformatf("lane %0d input spy newest tag %0d was never sent", lane, status[j][27:16]));
+      frame = lanes[lane].frames[newest];
+      lanes[lane].halt_row = -1;
+      n = 0;
+      sent = -1;
+      while (sent < 0 || int'(core_cycle) < sent + STALL_SETTLE) begin
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [1:0] response;
+        address = input_spy_address(lane, status[j][3:0], n % 8, (n / 8) % 2, n % 4);
+        axi_read(address, data, response);
+        if (refused == "" && (response != OKAY ||
+                              data != frame[256 * (n % 8) + 128 * ((n / 8) % 2) + 32 * (n % 4) +: 32]))
+          refused = $sformatf("%s: lane %0d newest slot read %04h answered %0d with %08h as the link resumed", what,
+                              lane, address, response, data);
+        n++;
+        if (sent < 0 && lanes[lane].row_out == 0)
+          sent = core_cycle;
+      end
+    end
+
+    // nothing of the stalled frames reached the spies
+    /*verilator unroll_disable*/
+    for (int j = 0; j < STALLED; j++) begin
+      int lane;
+      lane = STALL_LANE[variant][j];
+      check_stalled_rows(lane, (int'(status[j][3:0]) + 1) % 16, STALL_ROW[variant][j], {what, ", after the link"});
+      expect_reg(lane_input_spy(lane), 32'hFFFF_FFFF, status[j],
+                 $sformatf("%s, lane %0d input spy status", what, lane));
+    end
+    if (refused != "")
+      fail(refused);
+    if (variant == 0)
+      disarm();
+    check_records();
+  endtask
+
+  task automatic test_stalls();
+    bring_up(10'd4, 1);
+    stalled_capture(0);
+    stalled_capture(1);
+  endtask
+
   // CLUSTER VECTORS
   localparam int VECTOR_LIMIT = 512;
   localparam int VECTOR_LINES = 10;
@@ -3079,6 +3504,125 @@ module castres_spy_tb;
     check_records();
   endtask
 
+  // LINK STALLED OR STOPPED AT A DISARM
+  // Whatever one link does, the records of a disarmed block must become readable: drained within DRAIN_BOUND core
+  // cycles of DISARMED, with one link stalled inside a frame or its clock stopped.
+  localparam int DRAIN_BOUND = 256;
+  localparam int DRAIN_WATCH = 3000;
+  int drain_worst = 0;
+
+  // Disarm, then read STATE and a bank word in turn until drained. Cycles count from the disarm write, which the
+  // state follows within two cycles, to the answer that shows drained. The banks may open as drained rises.
+  task automatic disarm_drained(string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    real start;
+    int taken;
+    int earlier;
+    bit opened;
+    disarm();
+    start = last_write_time;
+    opened = 0;
+    taken = 0;
+    forever begin
+      earlier = taken;
+      reg_read(REG_STATE, data);
+      taken = int'(($realtime - start) / period_ns);
+      if (data[2])
+        break;
+      if (opened)
+        fail($sformatf("%s: bank read answered OKAY before drained", what));
+      if (taken > DRAIN_WATCH)
+        fail($sformatf("%s: drained still 0 %0d core cycles after the disarm", what, taken));
+      axi_read(bank_address(0, 0), data, response);
+      if (debug)
+        $display("%0.3f %s: bank read %0d after %0d cycles", $realtime, what, response, taken);
+      opened = response == OKAY;
+    end
+    if (data[1:0] != DISARMED)
+      fail($sformatf("%s: STATE reads %08h after the disarm", what, data));
+    if (taken > DRAIN_BOUND)
+      fail($sformatf("%s: drained %0d core cycles after the disarm, more than %0d", what, taken, DRAIN_BOUND));
+    if (debug)
+      $display("%s: drained %0d core cycles after the disarm, not yet at %0d", what, taken, earlier);
+    if (taken > drain_worst)
+      drain_worst = taken;
+  endtask
+
+  // Rows 0 to row of the lane's next frame are sent, then lnk_valid stays low.
+  task automatic hold_link(int lane, int row);
+    int guard;
+    lanes[lane].halt_row = row + 1;
+    guard = 0;
+    while (lanes[lane].row_out != row + 1) begin
+      cycles(1);
+      guard++;
+      if (guard > 2 * CROSSING)
+        fail($sformatf("lane %0d link never held inside a frame", lane));
+    end
+  endtask
+
+  task automatic release_link(int lane);
+    int guard;
+    lanes[lane].halt_row = -1;
+    guard = 0;
+    while (lanes[lane].row_out != 0) begin
+      cycles(1);
+      guard++;
+      if (guard > 2 * CROSSING)
+        fail($sformatf("lane %0d held frame never finished", lane));
+    end
+  endtask
+
+  // Records on two other lanes are banked before the disarm.
+  task automatic records_before_disarm(int lane, int row);
+    arm_and_sync();
+    single_mismatch((lane + 3) % LANES, 1, row);
+    single_mismatch((lane + 6) % LANES, 2, 7 - row);
+    crossings(4);
+  endtask
+
+  task automatic stalled_at_disarm(int lane, int row);
+    records_before_disarm(lane, row);
+    hold_link(lane, row);
+    cycles(12);
+    disarm_drained($sformatf("lane %0d stalled after row %0d", lane, row));
+    check_records();
+    release_link(lane);
+  endtask
+
+  // With row below 0 the link goes idle after a frame and its clock stops between frames.
+  task automatic stopped_at_disarm(int lane, int row);
+    records_before_disarm(lane, row < 0 ? 4 : row);
+    if (row < 0) begin
+      // row 7 reaches the FIFO on the link edges after it
+      lanes[lane].link_on = 0;
+      while (lanes[lane].row_out != 0)
+        cycles(1);
+      cycles(16);
+    end else begin
+      while (lanes[lane].row_out != row + 1)
+        cycles(1);
+    end
+    link_stop[lane] = 1;
+    while (link_running[lane])
+      cycles(1);
+    cycles(12);
+    disarm_drained(row < 0 ? $sformatf("lane %0d clock stopped between frames", lane) :
+                   $sformatf("lane %0d clock stopped after row %0d", lane, row));
+    check_records();
+
+    // link reset before the restarted clock sends frames again
+    lanes[lane].link_on = 0;
+    link_reset(lane, 8, -1);
+    link_stop[lane] = 0;
+    wait_link_reset_done(lane);
+    lanes[lane].link_on = 1;
+    crossings(2);
+    lanes[lane].force_bc0 = 1;
+    crossings(4);
+  endtask
+
   task automatic test_drain();
     logic [31:0] data;
     logic [1:0] response;
@@ -3127,6 +3671,18 @@ module castres_spy_tb;
       disarm();
       check_records();
     end
+
+    // one link stalled inside a frame or its clock stopped at the disarm
+    drain_worst = 0;
+    stalled_at_disarm(0, 1);
+    stalled_at_disarm(5, 2);
+    stalled_at_disarm(2, 3);
+    stalled_at_disarm(7, 4);
+    stalled_at_disarm(4, 5);
+    stalled_at_disarm(1, 6);
+    stopped_at_disarm(6, -1);
+    stopped_at_disarm(0, 3);
+    $display("drained at most %0d core cycles after a disarm with one link stalled or stopped", drain_worst);
   endtask
 
   task automatic test_lane_reset();
@@ -3339,6 +3895,14 @@ module castres_spy_tb;
     wait (started);
     if (test_name == "vectors") begin
       test_vectors();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stalls") begin
+      test_stalls();
       pass();
     end
   end

@@ -373,22 +373,35 @@ package spy_tb_pkg;
       synced = 0;
     endfunction
 
-    // A reference crossing reaches the buffer; every stored one ages, and those reaching the depth leave.
-    function int reference(crossing_t item);
-      int gave;
-      gave = 0;
+    // A reference crossing reaches the buffer. Live crossings of the same cycle see it, and the entries stored
+    // before it age only after those lookups.
+    function void store(crossing_t item);
       if (!running)
-        return 0;
-      foreach (buffer[k])
-        buffer[k].age++;
+        return;
+      item.age = -1;
+      buffer.push_back(item);
+    endfunction
+
+    // End of a cycle: every entry ages by the references stored after it, and those reaching the depth leave.
+    function int age_out();
+      int arrived;
+      int gave;
+      arrived = 0;
+      gave = 0;
+      for (int k = buffer.size() - 1; k >= 0; k--) begin
+        if (buffer[k].age < 0) begin
+          buffer[k].age = arrived;
+          arrived++;
+        end else begin
+          buffer[k].age += arrived;
+        end
+      end
       while (buffer.size() > 0 && buffer[0].age >= depth) begin
         add(make_record(KIND_REFERENCE, buffer[0].tag, 3'd0, 32'd0, buffer[0].words[31:0], 3'(lane)));
         void'(buffer.pop_front());
         synced = 1;
         gave++;
       end
-      item.age = 0;
-      buffer.push_back(item);
       return gave;
     endfunction
 

@@ -40,6 +40,7 @@ module capture_sequencer (
 );
 
   localparam logic [11:0] ORBIT_LENGTH = 12'd3564;
+  localparam logic [5:0]  FINISH_CYCLES = 6'd48;
 
   // MODES
   logic capture_mode;
@@ -107,6 +108,7 @@ module capture_sequencer (
   logic [2:0] expected_row;
   logic [3:0] ispy_count;
   logic       ispy_any;
+  logic [5:0] finish_left;
 
   assign capture_row = row_loaded && !row_replayed &&
                        (row_index == 3'd0 ? capture_mode : (capture_frame && row_index == expected_row));
@@ -121,12 +123,22 @@ module capture_sequencer (
         capture_frame <= capture_row && row_index != 3'd7;
         expected_row <= row_index + 3'd1;
       end
-      // A frame left unfinished by the previous capture ends at the arming cycle, so that its later rows are not
-      // written into the spy while this arming replays.
-      if (arm) begin
+      // A frame under way when capture ends gets 48 cycles to reach row 7, so that the spy is quiet well
+      // before the top hands it to AXI, however long the link stalls.
+      if (arm || (!capture_mode && finish_left == 6'd0)) begin
         capture_frame <= 1'b0;
       end
       second_half <= capture_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fifo_rst) begin
+      finish_left <= 6'd0;
+    end else if (capture_mode) begin
+      finish_left <= FINISH_CYCLES;
+    end else if (finish_left != 6'd0) begin
+      finish_left <= finish_left - 6'd1;
     end
   end
 

@@ -19,7 +19,7 @@ module link_capture (
   logic         word_valid;
   logic [255:0] word;
   logic         armed;
-  logic         frame_open;           // rows 1 to 7 of a written frame pending
+  logic         frame_open;           // rows 1 to 7 of a written frame pending, until disarm
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +94,7 @@ module link_capture (
   // FIFO WRITE
   logic start_frame;
 
-  assign start_frame = row_ok && row == 3'd0 && locked_next && armed;
+  assign start_frame = row_ok && row == 3'd0 && locked_next && armed && run;
   assign wr_en = row_ok && !fifo_rst && !fifo_full && (row == 3'd0 ? start_frame : frame_open);
   assign wr_data = {tag_next, row, word};
 
@@ -105,7 +105,7 @@ module link_capture (
       active <= 1'b0;
     end else begin
       armed <= run;
-      if (fifo_rst || frame_lost) begin
+      if (fifo_rst || frame_lost || !run) begin
         frame_open <= 1'b0;
       end else if (row_ok) begin
         frame_open <= (row == 3'd0) ? start_frame : (frame_open && row != 3'd7);

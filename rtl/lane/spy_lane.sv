@@ -368,10 +368,22 @@ module spy_lane #(
 
   // GATE REQUESTS
   // Disarm keeps the core gate open until the FIFO, the link side and the
-  // record path have drained.
+  // record path have drained. A running link side stops within about 20
+  // cycles of the disarm, so the core side waits for it for 63 cycles only,
+  // and a link whose clock has stopped cannot keep the lane busy.
+  logic [5:0] link_wait;
+
+  always_ff @(posedge core_gclk) begin
+    if (core_rst || run_registered) begin
+      link_wait <= 6'd63;
+    end else if (link_wait != 6'd0) begin
+      link_wait <= link_wait - 6'd1;
+    end
+  end
+
   assign core_request = cfg_run || run_registered || run_seen || rd_fifo_rst || !rd_empty ||
-                        link_active || sequencer_busy || live_registered || event_valid ||
-                        aged_valid || comparator_busy || !records_empty;
+                        (link_active && link_wait != 6'd0) || sequencer_busy || live_registered ||
+                        event_valid || aged_valid || comparator_busy || !records_empty;
 
   // STATUS
   always_ff @(posedge core_clk) begin

@@ -46,10 +46,11 @@ module word_comparator (
   end
 
   // RECORD SELECTION
-  // An aged-out reference goes first, and the word records follow from the
-  // remaining mask. A new live crossing replaces the held live words, so any
-  // records of the previous crossing still waiting then are abandoned and
-  // counted as drops.
+  // Word records go out lowest index first. An aged-out reference waits until
+  // no word record is waiting and then takes the next cycle, so it uses the
+  // free cycle that the 9-cycle live spacing leaves after eight word records.
+  // A new live crossing replaces the held live words, so any records of the
+  // previous crossing still waiting then are abandoned and counted as drops.
   logic [7:0]  remaining;
   logic [7:0]  select_mask;
   logic [7:0]  lowest;
@@ -58,10 +59,13 @@ module word_comparator (
   logic [31:0] live_word;
   logic [31:0] ref_word;
   logic [3:0]  rest_count;
+  logic        aged_waiting;
+  logic        aged_send;
 
   assign select_mask = compare_valid ? compare_mask : remaining;
   assign lowest = select_mask & (~select_mask + 8'd1);
-  assign rest = compare_aged ? select_mask : (select_mask & ~lowest);
+  assign rest = select_mask & ~lowest;
+  assign aged_send = (compare_aged || aged_waiting) && select_mask == 8'd0;
 
   always_comb begin
     index = 3'd0;
@@ -87,12 +91,23 @@ module word_comparator (
     if (rst) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= compare_aged || select_mask != 8'd0;
+      record_valid <= aged_send || select_mask != 8'd0;
     end
-    if (compare_aged) begin
+    if (aged_send) begin
       record_data <= {KIND_REFERENCE, 3'd0, aged_tag, aged_word, 32'd0};
     end else begin
       record_data <= {event_live_only ? KIND_LIVE : KIND_WORD, index, event_tag, ref_word, live_word};
+    end
+  end
+
+  // The buffer holds the aged tag and word only until its next age-out, which
+  // comes with the next reference, at least 20 cycles later. A waiting record
+  // overtaken by one is counted as a drop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aged_waiting <= 1'b0;
+    end else begin
+      aged_waiting <= (compare_aged || aged_waiting) && !aged_send;
     end
   end
 
@@ -102,28 +117,23 @@ module word_comparator (
       lost <= 4'd0;
     end else if (live_load) begin
       remaining <= 8'd0;
-      lost <= rest_count;
+      lost <= rest_count + {3'd0, compare_aged && aged_waiting};
     end else begin
       remaining <= rest;
-      lost <= 4'd0;
+      lost <= {3'd0, compare_aged && aged_waiting};
     end
   end
 
   // MISMATCH
-  // An aged-out reference that meets a word compare in the same cycle gets
-  // its own pulse one cycle later.
-  logic deferred;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       mismatch <= 1'b0;
-      deferred <= 1'b0;
     end else begin
-      mismatch <= compare_valid || compare_aged || deferred;
-      deferred <= compare_valid && compare_aged;
+      mismatch <= compare_valid || aged_send;
     end
   end
 
-  assign busy = compare_valid || compare_aged || record_valid || remaining != 8'd0 || deferred || mismatch || lost != 4'd0;
+  assign busy = compare_valid || compare_aged || aged_waiting || record_valid || remaining != 8'd0 || mismatch ||
+                lost != 4'd0;
 
 endmodule
