@@ -166,6 +166,20 @@ SS, TT and FF, with a spread of 26.3 ps at SS (record ``lane_pass5``). The
 path from the top's pin to the lane is not measured on its own, because the
 flat clock check covers ``core_clk`` and ``axi_clk`` only.
 
+A recovered ``lnk_clk{i}`` may stop in any arming state. Lane i's link side
+then stands still, and the other lanes and the top go on. After a disarm the
+lane's core side waits for its link side for at most 63 core cycles, so the
+lane still goes idle and ``drained`` still rises. When the clock runs again,
+``lnk_rst_n{i}`` must be applied for its minimum length before the lane's
+frames are used, because its framing and tag stood still with the clock.
+Note that the lane's core gate can open for a few cycles when the clock
+comes back, and opens for the link reset, so ``drained`` falls for that time
+as the interface document gives (Memory access rules). The clock must not
+stop during a core reset, a link reset of its lane or the FIFO handshake
+after either, given in the specification (Lane latency), because the lane's
+FIFO then stays in reset and ``drained`` stays at 0 until the clock runs
+again.
+
 Link framing
 ------------
 
@@ -184,11 +198,12 @@ crossing whose tags differ on the two sides is reported as unpaired on both.
 Live latency window
 -------------------
 
-The reference must reach the alignment buffer before the live crossing of the
-same tag, and no more than ``ALIGN_DEPTH - 1`` crossings earlier. The live
-crossing of tag T must therefore reach the lane's ``live_*`` ports within the
-window given in the plan's latency table, counted from the cycle in which row
-7 of frame T is on the lane's ``lnk_data`` port.
+The reference must reach the alignment buffer no later than the live crossing
+of the same tag, and no more than ``ALIGN_DEPTH - 1`` crossings earlier. The
+live crossing of tag T must therefore reach the lane's ``live_*`` ports within
+the window that the specification gives (Lane latency), counted from the
+``lnk_clk`` edge at which the lane registers row 7 of frame T. Every lane is
+built at ``ALIGN_DEPTH`` = 2, where the window is 14.5 to 42.5 core cycles.
 
 Resets
 ------
@@ -229,7 +244,8 @@ of one domain alone shows at the ports as follows:
    * - core
      - ``live_*{i}``, and ``lnk_*{i}`` while the link FIFOs are reset with it
      - ``tc_irq`` low, ``s_axi_arready`` and ``s_axi_awready`` low, an
-       access already accepted completes with SLVERR
+       access already accepted completes as the interface document gives
+       (Memory access rules)
    * - link i
      - ``lnk_data{i}``, ``lnk_valid{i}``
      - none held

@@ -5,7 +5,7 @@ castres-spy is seen from outside at its ports and through its AXI4-Lite
 register and memory map. The lane partition ``spy_lane`` is seen by the top at
 its own ports, listed at the end. Bit 0 is the least significant bit
 everywhere. A reset named "core", "link i" or "AXI" is the synchronized reset
-of that domain, as described in the plan.
+of that domain, as the specification describes (Resets).
 
 Top ports
 ---------
@@ -217,24 +217,38 @@ Memory access rules
      - SLVERR
      - OKAY
    * - record banks
-     - OKAY once ``drained`` is 1, else SLVERR
+     - OKAY while ``drained`` is 1, else SLVERR
      - SLVERR
      - SLVERR
 
 A memory becomes reachable 64 ``core_clk`` cycles after the state that
-allows it begins (and, for the banks, after ``drained`` rises), which covers
-the spine and the frame that a lane may still be writing when capture stops.
+allows it begins, which covers the spine and the frame that a lane may still
+be writing when capture stops. The record banks open 64 cycles after
+DISARMED begins, once ``drained`` is 1. A core reset starts the 64 cycles
+again.
+
+``drained`` rises within 256 ``core_clk`` cycles after STATE becomes
+DISARMED, whatever the links deliver and also with a link clock stopped,
+because each lane waits for its link side and its reference pipeline for at
+most 63 cycles and the eight 16-entry record FIFOs drain through the merge at
+two records a cycle. A link reset opens that lane's core gate for the FIFO
+reset handshake, so ``drained`` is 0, and the banks answer SLVERR, from about
+20 cycles after ``lnk_rst_n{i}`` falls until about 20 cycles after it rises.
+
 A refused read returns zero data with SLVERR, and a refused write changes
 nothing. While the core domain is in reset every access, to registers too,
-waits with ``ARREADY`` and ``AWREADY`` low, and an access already accepted
-when the core reset starts completes with SLVERR.
+waits with ``ARREADY`` and ``AWREADY`` low. An access already accepted when
+the synchronized core reset reaches the AXI side completes normally, with
+its data, if its register or memory access has finished, and with SLVERR and
+zero read data if it is still under way.
 
 Registers
 ~~~~~~~~~
 
 Offsets are from 0xE000. Unlisted offsets in the register range read zero and
-ignore writes, with OKAY. RW fields reset to zero on the AXI reset; status
-fields follow the core domain.
+ignore writes, with OKAY. Writes to read-only registers are ignored, with
+OKAY. RW fields reset to zero on the AXI reset; status fields follow the core
+domain.
 
 .. list-table::
    :header-rows: 1

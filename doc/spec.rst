@@ -32,8 +32,10 @@ Levels and units
        readback, 18 SRAM wrappers, root clock gates
 
 The lane is instantiated with no parameter override, so all eight copies are
-identical. It does not know its own number. The top adds the lane field to
-each record.
+identical and every lane is built at the default ``ALIGN_DEPTH`` = 2. At that
+depth the live latency window (Lane latency) is 14.5 to 42.5 core cycles. The
+lane does not know its own number. The top adds the lane field to each
+record.
 
 Size
 ~~~~
@@ -161,7 +163,8 @@ A reset of one domain alone leaves the other domains running:
   state returns to DISARMED and the root gates of the lanes and of the top
   open for the reset. The AXI slave accepts no access while the core domain
   is in reset (``ARREADY`` and ``AWREADY`` low), and one already accepted
-  completes with SLVERR. RW registers keep their values.
+  completes as the interface document gives (Memory access rules). RW
+  registers keep their values.
 * Link reset alone. The lane becomes unframed and its tag invalid. The FIFO
   is emptied on both sides and a partial frame in the sequencer is dropped.
   The alignment buffer returns to the unsynchronized state. Other lanes and
@@ -195,9 +198,10 @@ the lane is unframed and its tag invalid.
   increments by one, wrapping at 4096. Loss of framing makes the tag invalid
   until the next BC0.
 * Writing. Rows of a frame are written into the FIFO only while the lane is
-  framed, its tag valid and the lane armed. Writing starts only at a row 0 and,
-  once disarmed, stops only after a row 7, so the FIFO holds whole frames
-  unless framing is lost inside one.
+  framed, its tag valid and the lane armed. Writing starts only at a row 0 and
+  stops when the synchronized ``cfg_run`` falls, also inside a frame, so the
+  FIFO holds whole frames except where framing is lost or the lane is
+  disarmed inside one.
 
 Framing and tag tracking are outside the link root gate, so they follow the
 link while the lane is disarmed. The FIFO has 8 entries of 256 data bits, the
@@ -219,24 +223,66 @@ in the pipeline.
   16), two 128-bit words a row. The read side then takes one row every two
   cycles. When row 7 is written, the count advances, and the newest slot, its
   tag and the wrapped bit are updated. A frame dropped mid-way leaves the
-  count where it was. A frame under way when CAPTURING ends is finished; one
-  still unfinished at the next arming (the link stopped mid-frame) ends
-  there, so that no row of it is written while that arming replays.
+  count where it was.
+* End of a captured frame. A frame under way when CAPTURING ends is written
+  in full only if its row 7 reaches the sequencer's row register within 48
+  core cycles after the lane's registered ``cfg_capture`` falls. A frame
+  without stalls reaches its row 7 within about 25. Otherwise its later rows
+  are not written. The rows already written stay in the slot until the count
+  reaches it again, and the count, newest slot, tag and wrapped bit do not
+  change.
 * Output spy. In CAPTURING, each live crossing is written to output spy slot
   = live count mod 64, and the newest slot and its tag are updated in the
   same way.
-* Replay. With ``cfg_replay`` set, entry to CAPTURING starts a replay. Link
-  rows are read and discarded, the input spy is not written, and the stored
-  crossings are played into the reference pipeline oldest first, one every 28
-  cycles. The slots played are the 16 after the newest, or only slots 0 to the
-  newest if the spy has not wrapped. Slot s gets the tag (T - k) mod 3564,
-  where T is the newest tag and k = (newest - s) mod 16. ``sts_replay_done``
-  rises after the last one and clears on the next arming. Freezing stops
-  replay.
+* Replay. With ``cfg_replay`` set, entry to CAPTURING starts a replay, and
+  the input spy is not written while CAPTURING lasts. The stored crossings
+  are played into the reference pipeline oldest first, one every 28 cycles.
+  Link rows are read and discarded until the last stored crossing has been
+  played, and go to the reference pipeline again after it. The slots played
+  are the 16 after the newest, or only slots 0 to the newest if the spy has
+  not wrapped. Slot s gets the tag (T - k) mod 3564, where T is the newest
+  tag and k = (newest - s) mod 16. ``sts_replay_done`` rises after the last
+  one and clears on the next arming. A freeze or a disarm during a replay
+  stops it with ``sts_replay_done`` at 0.
 
 Slots come from a count and not from the tag, so an orbit wrap (3564 is not a
 multiple of 16 or 64) leaves the last 16 and 64 crossings in the spies. The
 counts and newest-slot status are reset only by a core reset.
+
+The lane sees the arming state through the two spine stages and its own
+register. Counted from the ``core_clk`` edge at which STATE enters or leaves
+CAPTURING, the spies take these crossings, both limits included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spy
+     - Written for
+     - First
+     - Last
+   * - output spy
+     - a live crossing on the lane's ``live_*`` ports in a cycle that starts
+     - 2 cycles after CAPTURING begins
+     - 1 cycle after CAPTURING ends
+   * - input spy
+     - a frame whose row 0 reaches the sequencer's row register
+     - 3 cycles after CAPTURING begins
+     - 2 cycles after CAPTURING ends
+
+By the latency table (Lane latency), a frame whose row 0 the lane's link
+input registers less than 3.5 cycles before CAPTURING begins is captured,
+and one registered more than 4.5 cycles before is not. Between the two it
+depends on the synchronizer.
+
+In a replay, the first replayed crossing reaches the alignment buffer 31
+cycles after the ``core_clk`` edge that samples ``tc_crossing_zero``, after
+the arming register, the spine, the lane's register, the sequencer's start
+and two setup cycles, the reads of its 16 half rows and the reference
+pipeline. Replayed crossing k (k = 0 for the oldest) arrives 28 x k cycles
+later. Its live crossing pairs with it if it is on the lane's ``live_*``
+ports in a cycle that starts from 30 + 28 x k cycles after that edge, until
+``ALIGN_DEPTH`` further references have reached the buffer. For the first
+crossing at ``ALIGN_DEPTH`` = 2 that is 30 to 86 cycles after the edge.
 
 Reference clustering pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,30 +329,46 @@ paired at once.
   in which the link side is unframed or its tag invalid, so that references
   still on their way at the loss are emptied too.
 
-The buffer starts unsynchronized after arming and stays unsynchronized while
-the link is unframed or its tag invalid. While unsynchronized, a live crossing
-with no partner is discarded without a record. The buffer becomes
-synchronized when a live crossing pairs, or when a reference ages out (that
-one gives its record). This keeps the live crossings that were already on
-their way at arming, and those around a link's relock, from filling the banks
-with false records. A link fault leaves up to ``ALIGN_DEPTH - 1`` crossings
-from before the fault uncompared, and they are not reported.
+The buffer is unsynchronized from the disarm, starts unsynchronized after
+arming and stays unsynchronized while the link is unframed or its tag
+invalid. While unsynchronized, a live crossing with no partner is discarded
+without a record. The buffer becomes synchronized when a live crossing
+pairs, or when a reference ages out (that one gives its record). This keeps
+the live crossings that were already on their way at arming, and those
+around a link's relock, from filling the banks with false records. A link
+fault leaves up to ``ALIGN_DEPTH - 1`` crossings from before the fault
+uncompared, and they are not reported.
 
-These rules were model-checked before the RTL was written, with one Murphi
-model of the messages and one of the lookup pipeline (``make model``). The
-first version, with only a push-out at a full buffer, failed in both: a
-reference whose live crossing was dropped waited until its tag came round an
-orbit later and paired with the wrong crossing. The age rule is the fix.
+These rules are model-checked with one Murphi model of the messages and one
+of the lookup pipeline (``make model``). With only a push-out at a full
+buffer, a reference whose live crossing was dropped would wait until its tag
+came round an orbit later and pair with the wrong crossing, which is why
+entries age out.
 
 Comparator and record FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The comparator compares the eight word pairs of a crossing and writes one
-record for each differing word, lowest index first, into a 16-entry record
-FIFO, one a cycle. Unpaired crossings give their one record in the same way.
-``mismatch`` pulses for one cycle for each crossing that gives a record. When
-the FIFO is full a record is dropped and counted in ``sts_drops``. The FIFO
-drains over the ``rec_valid`` and ``rec_ready`` port.
+record for each differing word, lowest index first, one a cycle, into a
+16-entry record FIFO. A live crossing without reference gives its one record
+in the same way. An age-out record waits until no record of the live
+crossing being written is waiting and then takes the next cycle, so it
+follows that crossing's last record, or goes at once when none is waiting.
+At the least live spacing of 9 cycles, eight word records and one age-out
+record therefore fit between two live crossings.
+
+``mismatch`` pulses for one cycle for each live crossing that gives a record
+and for each age-out record, in the cycle in which the crossing's first
+record, or the age-out record, enters the record FIFO. That record reaches
+``rec_valid`` one cycle later when the FIFO is empty, because the FIFO's head
+is a register.
+
+A record is dropped, and counted in ``sts_drops``, when the record FIFO is
+full. Records of a crossing still waiting when the next live crossing
+replaces the held live words are counted as drops too, which the 9-cycle
+spacing rules out, and so is an age-out record still waiting at the next
+age-out, which the crossing rate rules out. The FIFO drains over the
+``rec_valid`` and ``rec_ready`` port.
 
 Lane root gates
 ~~~~~~~~~~~~~~~
@@ -322,11 +384,17 @@ are registered beside the gates on the ungated clocks.
   and while the core side asks for a FIFO reset.
 
 On disarm, the lane takes no new live crossing or reference and empties the
-alignment buffer without records. The comparator finishes, the record FIFO
-drains through the merge, and the link side stops after the frame it is
-writing, which it acknowledges through a synchronizer. The core gate closes
-only when the FIFO is empty, the link side has stopped, the comparator and
-record FIFO are empty and ``mismatch`` is low. ``sts_idle`` shows it.
+alignment buffer without records. The comparator finishes and the record
+FIFO drains through the merge. The link side stops writing when the
+synchronized ``cfg_run`` falls, also inside a frame, and acknowledges
+through a synchronizer. The rows of a cut frame already in the FIFO are read
+and discarded, apart from those that the input spy still takes (Capture and
+replay sequencer). The core side waits for the link side to stop for at most
+63 core cycles after the disarm reaches it, and a running link side stops
+within about 20, so the core gate closes even if a link stalls or its clock
+stops. The core gate closes only when the FIFO is empty, the link side has
+stopped or those 63 cycles have passed, the comparator and record FIFO are
+empty and ``mismatch`` is low. ``sts_idle`` shows it.
 
 Framing, tag tracking, the reset synchronizers, the FIFO handshake and the
 status outputs are never gated.
@@ -345,40 +413,38 @@ in the lane's input register.
    * - row written into the FIFO (next ``lnk_clk`` edge)
      - 3.5
    * - write pointer through its two synchronizer stages
-     - 5.5 to 7.5
+     - 4.5 to 6.5
    * - row 7 read into the sequencer's row register
-     - 6.5 to 8.5
-   * - reference pipeline (6 cycles) and store in the alignment buffer
-     - 12.5 to 14.5
+     - 5.5 to 7.5
+   * - reference at the alignment buffer, after the 6-cycle pipeline
+     - 11.5 to 13.5
 
 The spread comes from the phase between the clocks (one cycle) and the
 synchronizer (one more). Each stalled link word inside a frame delays its
 reference by 3.5 cycles.
 
-A live crossing is looked up in the cycle after the lane's input register
-and also sees a reference stored in that cycle. The live crossing of tag T
-must therefore reach the lane port between 14.5 and 14.5 +
-28 x (``ALIGN_DEPTH`` - 1) core cycles after row 7 of frame T, which is 14.5
-to 42.5 cycles at ``ALIGN_DEPTH`` = 2. The exact limits are 12.5 and
-10.5 + 28 x ``ALIGN_DEPTH``, so the window keeps two cycles of margin at the
-start and 24 at the end. Live crossings of one lane must be at least 9 cycles
-apart, which the 28-cycle crossing rate gives with room to spare.
+A live crossing is looked up in the cycle after the one in which it is on
+the lane's ``live_*`` ports, and it also sees a reference that reaches the
+buffer in that cycle. The live crossing of tag T must therefore be on the
+lane's ``live_*`` ports in a cycle that starts between 14.5 and
+14.5 + 28 x (``ALIGN_DEPTH`` - 1) core cycles after the ``lnk_clk`` edge that
+registers row 7 of frame T. At every phase between the clocks a live
+crossing pairs from 12.5 to 10.5 + 28 x ``ALIGN_DEPTH`` cycles after that
+edge, so the window keeps two cycles of margin at the start and 24 at the
+end. At some phases it also pairs up to two cycles outside these limits.
+Live crossings of one lane must be at least 9 cycles apart, which the
+28-cycle crossing rate gives with room to spare.
 
 Further lane rules:
 
 * The link side writes a frame only if it starts at row 0 with the tag valid
   and the synchronized ``cfg_run`` set. While disarmed, the read side empties
   the FIFO and discards the rows.
-* A frame that started in CAPTURING is written to the input spy in full, even
-  after a freeze or a disarm, for up to about 35 core cycles after
-  ``cfg_capture`` falls.
 * After either reset, the FIFO leaves reset only when the handshake has
   crossed both clocks twice, about 6 link and 6 core cycles after the later
   reset ends.
 * A replay started when nothing was captured since the core reset plays
   nothing and sets ``sts_replay_done`` at once.
-* Records reach ``rec_valid`` one cycle after ``mismatch``, because a
-  register stands before the record FIFO.
 
 Top
 ---

@@ -50,7 +50,7 @@ Each entry costs about 570 cells and 280 flip-flops, mostly the eight stored
 words and the 256-bit select behind the tag match. The reference pipeline is
 about 10,400 cells of every row.
 
-The specification asks for the depth within 2 to 7 that comes nearest 25,000
-cells per lane, so we set ``ALIGN_DEPTH`` to 2 (25,396 cells, 1.6% over). The
-live latency window is then one crossing wide (the integration notes give it
-in cycles), which the testbench's live delay has to respect.
+We set ``ALIGN_DEPTH`` to 2, the accepted depth nearest the 25,000-cell
+estimate for a lane (25,396 cells, 1.6% over). The live latency window is then
+one crossing wide (the specification gives it in cycles, Lane latency), which
+the testbench's live delay has to respect.
