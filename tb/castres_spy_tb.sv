@@ -3178,6 +3178,7 @@ module castres_spy_tb;
   localparam int STALL_LANE [2][STALLED] = '{'{0, 2, 5}, '{0, 3, 6}};
   localparam int STALL_ROW [2][STALLED] = '{'{1, 3, 6}, '{4, 2, 5}};
   localparam int FINISH_LANE = 1;           // runs on, and is inside a frame at the freeze
+  localparam int FINISH_HOLD = 26;          // core cycles it holds row 5 after the freeze, so row 7 ends near 40
 
   function automatic logic [31:0] stall_fill(logic [15:0] address);
     return {~address, address} ^ 32'hC3A5_5A3C;
@@ -3237,7 +3238,11 @@ module castres_spy_tb;
     end
     finish_tag = 12'(lanes[FINISH_LANE].spy_framer.frame_tag);
     if (variant == 0) begin
+      // The running lane's frame ends well inside the 48 cycles after capture, but after half of them.
+      lanes[FINISH_LANE].halt_row = 5;
       freeze();
+      cycles(FINISH_HOLD);
+      lanes[FINISH_LANE].halt_row = -1;
       expect_state(FROZEN, what);
     end else begin
       disarm();
