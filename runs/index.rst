@@ -288,6 +288,15 @@ views, so they are estimates.
      - –
      - –
      - –
+   * - ``lane_pass6``
+     - lane
+     - the repaired RTL from an empty build folder; two SLVT swaps on the tag compare; GDS, views, sign-off
+     - +9.0
+     - 0
+     - +7.6 (func and shift)
+     - 0
+     - 0
+     - 5,298
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -318,5 +327,7 @@ routes, are in "Trial: the top's tree trimmed on global routes".
 Why the lanes' views read hold across a lane's pins about 12 ps better than
 flat timing is in "Lane views against flat timing: hold on rec_ready", idle
 power at every corner and the lane's leakage recovery in "Idle power at
-every corner and the lane's leakage", and
-the release build, its plan, split and parts, in "Release 1.0 build".
+every corner and the lane's leakage",
+the release build, its plan, split and parts, in "Release 1.0 build", and
+the lane's three RTL faults, their tests and the lane built again on the
+repaired RTL in "Sixth pass of the lane: the repaired RTL".

@@ -14,16 +14,16 @@ castres_spy,synth_cells,32466
 castres_spy,timed_endpoints,41344
 castres_spy,wire_length_um,1.13904e+06
 spy_lane,bench_crossing_cycles,27.96
-spy_lane,cell_area_um2,5276.25
-spy_lane,core_area_um2,8241.34
-spy_lane,die_area_um2,9091.65
+spy_lane,cell_area_um2,5298.44
+spy_lane,core_area_um2,8248.29
+spy_lane,die_area_um2,9099.06
 spy_lane,excepted_endpoints,899
 spy_lane,exceptions,15
-spy_lane,hold_slack_ns,0.009535
+spy_lane,hold_slack_ns,0.007623
 spy_lane,max_delays_ns,0.891
 spy_lane,period_ns,0.891
-spy_lane,power_mw,8.90367
-spy_lane,setup_slack_ns,0.00915
+spy_lane,power_mw,8.86058
+spy_lane,setup_slack_ns,0.009007
 spy_lane,synth_cells,25318
-spy_lane,timed_endpoints,33186
-spy_lane,wire_length_um,280915
+spy_lane,timed_endpoints,33230
+spy_lane,wire_length_um,282172

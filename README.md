@@ -9,34 +9,33 @@ in ASAP7 at 1.122 GHz as eight copies of one hardened lane partition
 (`spy_lane`) beside a top (`castres_spy`) that holds the AXI4-Lite register
 file, capture arming, mismatch merge and all 18 SRAMs.
 
-![spy_lane routed, fifth pass](runs/images/spy_lane_pass5_final.png)
+![spy_lane routed, sixth pass](runs/images/spy_lane_pass6_final.png)
 
 ![castres_spy routed, fifth pass, third post-route round](runs/images/castres_spy_pass5_round3_final.png)
 
-Both levels are **SIGNOFF PASS**, but the design is **not closed**: four
-of the specification's targets that the project measures itself are still
-missed (below). Both levels have been taken from RTL to GDS with the
-project's own flow. The lane is **SIGNOFF PASS** under the release bars,
-28 checks, as built by the release build at commit `a77353a`: its fifth pass (`runs/lane_pass5.rst`)
-with a leakage recovery after routing that brought its idle power at SS from
-17.9% to 14.4% of its load (`runs/lane_leakage.rst`, `runs/release_1_0.rst`).
-The top's fifth pass, on the lane's fifth-pass views before that recovery,
-with a third post-route round and a closing threshold swap (flow of
-`cc7b96d`, run by hand from the second round's database;
-`runs/top_pass5_round3.rst`) is **SIGNOFF PASS**, 29 checks, with setup
-+5.0 ps at SS, hold +2.4 ps at FF, no pin over the slew limit and every port
-register within its clock's bar.
-The project's own checks still miss four targets at the top: flat,
-`core_clk` comes to 627.5 ps of insertion and 262.2 ps of skew at SS
-(targets 595 and 100 ps), flat hold misses by 1.44 ps at FF on one endpoint
-across lane 1's record interface, and the top's idle power is 99.0% of its
-load at TT (target 15%, missed at every corner). These flat figures come
-from the fifth-pass lane. Release 1.0 is being built from an empty build
-folder in parts (`runs/release_1_0.rst`): its lane is built and signed off
-and its top is built to GDS on the new lane's views, with setup +5.6 ps at
-SS and hold +2.0 ps at FF in the flow's timer, but the top's sign-off, the
-own checks and the views have not run, so release 1.0 is not made and the
-design is not signed off from it.
+The design is **not signed off**. The lane's RTL was changed at commit
+`c28e766` to mend three faults that lost or withheld data (a word record lost
+at the least live spacing, a stalled link frame written into the input spy
+after AXI owned it, and a stalled or stopped link keeping the record banks
+closed after a disarm; `runs/lane_pass6.rst`). The lane has been built again
+from that RTL (sixth pass, commit `7531877`, with the bench of `9f6f1c0`):
+setup +9.0 ps at SS and hold +7.6 ps at FF, but its sign-off is **SIGNOFF
+FAIL** on one goal, a die of 9,099.1 um2 against at most 9,092, because the
+floor plan rounds the core up to whole sites and the repair's logic took it
+two sites wider (pending row `spy_lane:goals:die_area_um2`). Every other
+check of the lane passes. The top has **not**
+been built on the repaired lane: every top layout on record (the fifth pass
+with its third post-route round, **SIGNOFF PASS**, 29 checks, and the
+release build's top, which reached GDS but not sign-off) holds the lane of
+the RTL before `c28e766`, and those build folders are no longer on this
+machine. Rebuilding the top takes about 10 h 30 min here
+(`runs/release_1_0.rst`), which did not fit in this work; it is the next step.
+The top's figures below are the fifth pass's, from the old lane. On them the
+project's own checks miss four targets at the top: flat, `core_clk` comes to
+627.5 ps of insertion and 262.2 ps of skew at SS (targets 595 and 100 ps),
+flat hold misses by 1.44 ps at FF on one endpoint across lane 1's record
+interface, and the top's idle power is 99.0% of its load at TT (target 15%,
+missed at every corner). Release 1.0 is not made.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -47,7 +46,10 @@ for, are the first such change (`runs/top_idle_gating.rst`).
 
 Figures at SS 0.63 V 100 C with 27 ps uncertainty and 5% derates, hold at FF,
 unless noted. "Run" names the record in `runs/`. Top figures rest on the
-SRAMs' typical-only views. The runs were built from these commits:
+SRAMs' typical-only views. The lane column is the sixth pass, on the
+repaired RTL; the top column is the fifth pass, built on the lane of the RTL
+before the repair. The runs were built from these commits: `lane_pass6` from
+`7531877` (sign-off with the bench of `9f6f1c0`),
 `release_1_0` (its lane part) from `a77353a`, `lane_pass5` from `1789333`,
 `top_pass5_round3` from `cc7b96d`, `top_idle_gating` from `8ce247a`,
 `rtl_freeze` from `da3b575`, and `lane_leakage` measured `lane_pass5` and
@@ -75,6 +77,16 @@ SRAMs' typical-only views. The runs were built from these commits:
 
 ## Status
 
+* **Lane RTL repair and sixth pass.** Three faults of the lane's RTL were
+  mended at `c28e766`: an age-out record now follows the word records still
+  waiting, a frame under way when capture ends gets 48 cycles to reach row 7,
+  and the link side stops at a disarm while the core side waits for it at
+  most 63 cycles. The bench gained a run (`stalls`) and cases in `alignment`
+  and `drain`; each failed on the RTL before the repair and passes on it.
+  The lane, built again from an empty folder, needed two SLVT swaps on its
+  tag compare after routing (setup -10.46 ps at SS before them, +9.0 ps
+  after). Its sign-off fails only the die-area goal (above), and the top
+  has not been built on it (`runs/lane_pass6.rst`).
 * **Lane, fifth pass.** Rebuilt from its floor plan with the new tree and
   constraints: `core_clk` insertion 281.6 ps at SS after extraction (418 ps on
   the fourth pass), setup +4.6 ps, hold +5.4 ps at FF. Its first sign-off run
