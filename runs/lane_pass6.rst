@@ -162,3 +162,62 @@ The scan shift flushes all eight chains of the final database (1,000 and
 1,001 stages, ``make scan-shift LEVEL=spy_lane DB=build/spy_lane/final.odb``).
 
 .. image:: images/spy_lane_pass6_final.png
+
+Sign-off
+--------
+
+``make signoff-lane`` (``signoff run signoff/spy_lane.toml --record``) ran
+twice on this database. The first run, on the bench of ``c28e766``, left a
+control mutant alive that halves the 48-cycle window (bit 1 of
+``finish_left``'s decrement stuck at 0), because the frame under way at the
+freeze in ``stalls`` reached row 7 within 20 cycles. That lane's link now
+holds row 5 for 26 cycles after the freeze (``9f6f1c0``); with the mutant
+applied by hand ``stalls`` fails (lane 1 input spy newest tag 10, the frame
+under way at the freeze has 11), and on the RTL as it is it passes.
+
+The second run, 1,523 s on ten cores: **SIGNOFF FAIL**, 26 checks passed,
+and goals failed on one item::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 9099.1 (at most 9092)
+
+The floor plan sizes the core from the synthesized area with its scan flops
+at 58% and rounds its width up to whole sites. The repair's logic took it
+from 2,375 to 2,377 sites (128.358 um), where the fifth pass had
+9,091.7 um2. The goal stands as a pending row; mending it moves the floor
+plan, so the lane must be laid out again, which did not fit in this work.
+
+Figures, also in ``runs/signoff.csv``: setup slack +9.0 ps, hold slack
++7.6 ps, power 8.86 mW, 282,172 um of wire, 15 exceptions covering 899
+endpoints. Coverage 99.1% of lines and 98.6% of branches, mutants 86.7% of
+30 (26 caught) and 95.0% of 20 control (19 caught), IR drop 0.371% on VDD
+and 0.353% on VSS.
+
+The own checks on that run (``make -k own-checks-lane``): ``core_clk`` skew
+46.8 / 38.6 / 35.4 ps and ``lnk_clk`` skew 47.6 / 37.0 / 31.7 ps at SS / TT /
+FF (at most 80), ``lnk_clk`` insertion 220.5 ps at SS (at most 350),
+hold-repair area 1.77% at every corner and mode (at most 8%), SLVT 4.59% of
+cells (at most 32%), IR drop 0.371% / 0.353%, and the shift crossings' proof
+on 288 endpoints at every corner, all PASS.
+The idle-power check had not finished when this record was written, so the
+sixth pass has no idle-power figure; the fifth pass with the same leakage
+recovery read 14.4 / 9.1 / 8.8% (``release_1_0``).
+
+Survivors of this draw: 3, 16, 30 and 91 are the ones argued in "Testbench,
+coverage and mutants". Survivor 18 (``u_ref_pipeline.accept`` stuck at 1 in
+``in_crossing``'s update) is new to the draw and not argued there. By
+reading the RTL, it shows only when a row other than the expected one
+reaches the pipeline, for example link rows resumed inside a frame after a
+replay ends, where it would form a reference from a partial frame. No bench
+case ends a replay inside a running link frame, so it has no better test yet.
+
+Not done and weaknesses
+-----------------------
+
+* The top has not been built on this lane, so no top sign-off, flat timing
+  or top own check exists for the repaired RTL.
+* The lane's last input-spy write comes 6 to 9 cycles before the spies open
+  to AXI (scratch sweep above), a small margin that no bench case measures.
+* Survivor 18 has no test.
+* The sixth pass's idle power was not measured.
+* The same-cycle age-out meeting is aimed at, not proven, at the ports.

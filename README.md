@@ -57,23 +57,23 @@ before the repair. The runs were built from these commits: `lane_pass6` from
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +9.2 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | release_1_0, top_pass5_round3 |
-| hold | every corner and mode | +9.5 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | release_1_0, top_pass5_round3 |
+| core_clk setup | 0.891 ns | +9.0 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | lane_pass6, top_pass5_round3 |
+| hold | every corner and mode | +7.6 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | lane_pass6, top_pass5_round3 |
 | flat timing | met at every corner and mode | – | setup +4.6 ps at SS; hold -1.44 ps at FF in mode func on 1 endpoint across lane 1's record interface (missed), met at SS and TT and in mode shift | top_pass5_round3 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 on the fourth pass, 32,466 with the root gates | lane_pass4, rtl_freeze, top_idle_gating |
 | starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 4.75% | 3.93% | release_1_0, top_pass5_round3 |
-| skew | 80 ps in a lane, 100 ps flat | core 50.6 ps, lnk 22.5 ps | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | release_1_0, top_pass5_round3 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.8 ps, core 288.0 ps | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | release_1_0, top_pass5_round3 |
-| hold-repair area | 8% lane, 10% top | 1.64% at every corner and mode | 6.03% at every corner and mode | release_1_0, top_pass5_round3 |
-| idle power | at most 15% of full load at every corner | 14.4% / 9.1% / 8.8% at SS / TT / FF (17.9% at SS before the leakage recovery) | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | release_1_0, lane_leakage, top_pass5_round3 |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.336%, VSS 0.284% | VDD 1.873%, VSS 1.993%; with the fifth-pass lane's, 2.211% and 2.279% | release_1_0, top_pass5_round3 |
-| DRC, LVS, routing | no error beyond a stock block's | pass | pass | release_1_0, top_pass5_round3 |
-| coverage | 90% lines and branches | 99.0%, 98.6% | 98.9%, 98.1% | release_1_0, top_idle_gating |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | release_1_0, top_idle_gating |
-| scan shift | every chain flushes | 8 of 8 (999 to 1,000 stages) | 8 of 8 (8,717 to 8,725 stages) | release_1_0, top_pass5_round3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks under the release bars | SIGNOFF PASS, 29 checks | release_1_0, top_pass5_round3 |
+| SLVT share | at most 32% | 4.59% | 3.93% | lane_pass6, top_pass5_round3 |
+| skew | 80 ps in a lane, 100 ps flat | core 46.8 ps, lnk 47.6 ps at SS | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | lane_pass6, top_pass5_round3 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.5 ps, core 284.0 ps (flow report) | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | lane_pass6, top_pass5_round3 |
+| hold-repair area | 8% lane, 10% top | 1.77% at every corner and mode | 6.03% at every corner and mode | lane_pass6, top_pass5_round3 |
+| idle power | at most 15% of full load at every corner | 14.4% / 9.1% / 8.8% at SS / TT / FF on the release build's lane (17.9% at SS before the leakage recovery); not measured on the sixth pass | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | release_1_0, lane_leakage, top_pass5_round3 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.371%, VSS 0.353% | VDD 1.873%, VSS 1.993%; with the fifth-pass lane's, 2.211% and 2.279% | lane_pass6, top_pass5_round3 |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass6, top_pass5_round3 |
+| coverage | 90% lines and branches | 99.1%, 98.6% | 98.9%, 98.1% | lane_pass6, top_idle_gating |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 95.0% | 93.3%, 90.0% | lane_pass6, top_idle_gating |
+| scan shift | every chain flushes | 8 of 8 (1,000 to 1,001 stages) | 8 of 8 (8,717 to 8,725 stages) | lane_pass6, top_pass5_round3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, goals misses on die area 9,099.1 um2 (at most 9,092; pending) | SIGNOFF PASS, 29 checks | lane_pass6, top_pass5_round3 |
 
 ## Status
 
