@@ -21,10 +21,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core_target [expr {($cell_area + $scan_area) / $utilization}]
 
+# The height is rounded down to whole rows and the width up to whole sites, so that the core holds the target area
+# with the least excess (a site is a fifth of a row's height); a width rounded up first took the lane's die over its
+# area goal.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(sqrt($core_target / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+set core_height [expr {floor(sqrt($core_target * $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -11,16 +11,11 @@
 # on the fifth pass's parasitics the pin reads 280.0 ps at SS, and the worst hold slack of the flop's paths at FF
 # falls from +57.6 to +47.7 ps in both modes, with the lane's worst setup and hold slack unchanged at SS and FF.
 #
-# Sixth pass, setup at SS on the routed stage's extraction: -10.46 ps on 111 paths under 5 ps, all from
-# live_crossing_tag[3] through its buffer place2315 (BUFx5, LVT) and the tag compare into event_ref_words. With the
-# buffer in SLVT the worst path reads +3.29 ps, and with the compare's XOR _22858_ in SLVT too +4.69 ps, where the
-# reference pipeline's crossing_words[228] becomes the worst path.
+# The sixth pass's two swaps, on cells that its own placement named, are kept in flow/retired/spy_lane_pass6_swaps.tcl.
 set eco_swaps {
     {u_ref_pipeline.seed_energy[36]$_DFF_P_} SDFHx1_ASAP7_75t_R
     {u_ref_pipeline.seed_energy[26]$_DFF_P_} SDFHx1_ASAP7_75t_R
     {u_ref_pipeline.u_seed_finder.flags_previous[13]$_DFF_P_} SDFHx1_ASAP7_75t_SL
-    place2315 BUFx5_ASAP7_75t_SL
-    _22858_ XOR2x2_ASAP7_75t_SL
 }
 
 # Leakage at SS, where the lane's idle power was 17.9% of its load on the fifth pass (limit 15%), 0.88 of its 1.55 mW
