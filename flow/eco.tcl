@@ -47,10 +47,10 @@ lappend lines [format "swaps %d" [expr {[llength $eco_swaps] / 2}]]
 
 # LEAKAGE RECOVERY
 # A level that sets leakage_slack_ps in its ECO file has its leakage cut at SS, on the routed stage's extraction.
-# Every LVT cell off the clock network with more setup slack than that takes the RVT flavour, and every leaf buffer
-# of the clock tree (the tree's sink buffer, on register clock pins) the LVT one. A swap whose net then reads more
-# slew than leakage_slew_ps goes back, and so do swapped cells on a path with less slack than leakage_margin_ps
-# until no such path holds one.
+# Every LVT cell off the clock network and off the port paths with more setup slack than that takes the RVT flavour,
+# and every leaf buffer of the clock tree (the tree's sink buffer, on register clock pins) the LVT one. A swap whose
+# net then reads more slew than leakage_slew_ps goes back, and so do swapped cells on a path with less slack than
+# leakage_margin_ps until no such path holds one.
 if {[info exists leakage_slack_ps]} {
     read_spef $out/routed.spef
     set ::clock_tree_built 1
@@ -68,6 +68,15 @@ if {[info exists leakage_slack_ps]} {
     }
     set leaves [dict size $swapped]
 
+    # Cells on a path from an input port or to an output port keep their flavour. The top spends the time that the
+    # lane's port budgets leave, and a top built on views of a recovered lane missed flat setup at SS behind such cells.
+    set port_cells {}
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -flat] [get_fanin -to [all_outputs] -flat]] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        dict set port_cells [get_full_name [$pin instance]] 1
+    }
+    set kept_on_ports 0
+
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
         if {![string match *_L $master] || [regexp {^(TAPCELL|TIE|FILLER|DECAP)} $master]} continue
@@ -82,6 +91,7 @@ if {[info exists leakage_slack_ps]} {
             if {$slack eq "" || $value < $slack} { set slack $value }
         }
         if {$slack eq "" || $slack <= $leakage_slack_ps} continue
+        if {[dict exists $port_cells [get_full_name $cell]]} { incr kept_on_ports; continue }
         dict set swapped [get_full_name $cell] [swap_flavour $cell [regsub {_L$} $master _R]]
     }
     set picked [dict size $swapped]
@@ -124,6 +134,7 @@ if {[info exists leakage_slack_ps]} {
     dict for {name old} $swapped { if {$old eq $clock_leaf_buffer} { incr leaf_count } }
     lappend lines [format "leakage: %d clock leaf buffers to LVT, %d cells to RVT over %g ps" \
         $leaves [expr {$picked - $leaves}] $leakage_slack_ps]
+    lappend lines [format "leakage: %d cells on port paths, %d of them left in LVT" [dict size $port_cells] $kept_on_ports]
     lappend lines [format "leakage: %d back over %g ps of slew, %d back under %g ps of slack" \
         $slewed $leakage_slew_ps $reverted $leakage_margin_ps]
     lappend lines [format "leakage: kept %d leaf buffers and %d cells" $leaf_count [expr {[dict size $swapped] - $leaf_count}]]

@@ -22,7 +22,11 @@ set eco_swaps {
 # leakage and 0.52 mW of that in the SLVT clock tree. On the fifth pass's parasitics the recovery below read 14.3%
 # at SS, setup +3.6 ps at SS (+4.6 before) and hold +10.8 ps at FF (+5.4 before), and core_clk insertion 288.0 ps
 # at SS (281.6 before).
-set leakage_slack_ps 200
+#
+# Port paths stay in LVT (flow/eco.tcl), which on the sixth pass's data left 1,824 cells of the recovery out and read
+# 14.8% at SS against 14.5%. The slack bar falls from 200 to 150 ps to win part of that back: 14.7% at SS, with the
+# worst setup slack after the recovery unchanged.
+set leakage_slack_ps 150
 set leakage_margin_ps 10
 # The first build of the recovery left 6 pins at SS over the 320 ps slew limit (331.1 ps at worst), on nets of
 # cells that it had taken to RVT. A swap now stays only while its net reads at most 15% under that limit.
