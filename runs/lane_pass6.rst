@@ -199,9 +199,17 @@ FF (at most 80), ``lnk_clk`` insertion 220.5 ps at SS (at most 350),
 hold-repair area 1.77% at every corner and mode (at most 8%), SLVT 4.59% of
 cells (at most 32%), IR drop 0.371% / 0.353%, and the shift crossings' proof
 on 288 endpoints at every corner, all PASS.
-The idle-power check had not finished when this record was written, so the
-sixth pass has no idle-power figure; the fifth pass with the same leakage
-recovery read 14.4 / 9.1 / 8.8% (``release_1_0``).
+The idle-power check had not finished when the own checks were first
+recorded. Its activity files had been written (idle and workload runs both
+ending in BENCH PASS), and the check's own command line
+(``scripts/idle_power.tcl`` with the sign-off netlist and each corner's
+parasitics) was then run by hand on them, outside make:
+
+.. code-block:: text
+
+   idle_power spy_lane   SS  14.5 % of full load (at most 15) PASS, 1.088 mW idle, 7.533 mW workload, 29219 cells
+   idle_power spy_lane   TT   9.2 % of full load (at most 15) PASS, 0.813 mW idle, 8.878 mW workload, 29219 cells
+   idle_power spy_lane   FF   8.9 % of full load (at most 15) PASS, 1.042 mW idle, 11.642 mW workload, 29219 cells
 
 Survivors of this draw: 3, 16, 30 and 91 are the ones argued in "Testbench,
 coverage and mutants". Survivor 18 (``u_ref_pipeline.accept`` stuck at 1 in
@@ -219,5 +227,6 @@ Not done and weaknesses
 * The lane's last input-spy write comes 6 to 9 cycles before the spies open
   to AXI (scratch sweep above), a small margin that no bench case measures.
 * Survivor 18 has no test.
-* The sixth pass's idle power was not measured.
+* The sixth pass's idle power was measured by hand with the check's command
+  line, not by ``make own-checks-lane``.
 * The same-cycle age-out meeting is aimed at, not proven, at the ports.
