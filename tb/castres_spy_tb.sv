@@ -2877,8 +2877,14 @@ module castres_spy_tb;
       frames.push_back(lanes[lane].frames[newest - k]);
   endtask
 
-  // Replay of every lane; with links_running, link frames arrive and are discarded during its first half. With
-  // held, every link is held inside a frame from the capture before, and its rows come after the replay.
+  // Core cycles from now to the given count of cycles after the capture began
+  function automatic int cycles_from_capture(int count);
+    return count - int'(($realtime - capture_start_time) / period_ns);
+  endfunction
+
+  // Replay of every lane. With links_running, link frames arrive and are discarded while it lasts, and each link
+  // stops inside a frame across its end. With held, every link is held inside a frame from the capture before, and
+  // its rows come after the replay.
   task automatic run_replay(bit wrapped_expected, bit links_running, bit held = 0);
     int slot [LANES];
     logic [11:0] tag [LANES];
@@ -2920,16 +2926,35 @@ module castres_spy_tb;
     end
     crossings(shortest / 2 - 1);
     /*verilator unroll_disable*/
-    for (int i = 0; i < LANES; i++) begin
-      lanes[i].link_on = 0;
+    for (int i = 0; i < LANES; i++)
       expect_lane_status(i, 4'h8, 4'h0, "replay not yet done");
+
+    // The links hold from more than a crossing before the shortest replay ends until every replay has ended, so
+    // the rows before the hold are discarded and none arrives in between. Holding at rows 1 to 6 leaves at least
+    // two rows of each cut frame for after the replay.
+    if (links_running) begin
+      cycles(cycles_from_capture(CROSSING * (shortest - 3)));
+      hold_links(6);
     end
-    crossings(18 - shortest / 2);
-    cycles(REPLAY_LIVE_OFFSET);
+    cycles(cycles_from_capture(18 * CROSSING + REPLAY_LIVE_OFFSET));
     /*verilator unroll_disable*/
     for (int i = 0; i < LANES; i++) begin
       expect_lane_status(i, 4'h8, 4'h8, "replay done");
       lanes[i].live_mute = 0;
+    end
+
+    // rows after the replay
+    if (links_running) begin
+      // The cut frame's row 0 was discarded, so its later rows form no reference and its live crossing gives a
+      // record. Frames from the next row 0 on are paired again.
+      /*verilator unroll_disable*/
+      for (int i = 0; i < LANES; i++) begin
+        lanes[i].replaying = 0;
+        lanes[i].link_armed_since = $realtime;
+        lanes[i].halt_row = -1;
+      end
+      crossings(4);
+      quiesce();
     end
     if (held) begin
       release_held_links();
@@ -2991,7 +3016,7 @@ module castres_spy_tb;
     return (int'(held_status[lane][3:0]) + 1) % 16;
   endfunction
 
-  task automatic hold_links();
+  task automatic hold_links(int rows = 7);
     int guard;
     bit held;
     guard = 0;
@@ -3000,7 +3025,7 @@ module castres_spy_tb;
       /*verilator unroll_disable*/
       for (int i = 0; i < LANES; i++) begin
         if (lanes[i].halt_row < 0 && lanes[i].row_out == 1)
-          lanes[i].halt_row = 1 + i % 7;
+          lanes[i].halt_row = 1 + i % rows;
         held &= lanes[i].halt_row > 0 && lanes[i].row_out == lanes[i].halt_row;
       end
       cycles(1);
