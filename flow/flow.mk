@@ -123,7 +123,9 @@ $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/stamps/final.hash
 # GDS
 # Streamed with the platform's layer map, each cell an instance of the kit's layout.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.odb flow/stream.py
+$(LEVEL_DIR)/stamps/gds.hash: $(LEVEL_DIR)/final.odb flow/stream.py FORCE
+	$(hash_inputs)
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/stamps/gds.hash
 	@echo "$(LEVEL): gds"
 	@/usr/bin/time -f "%e" -o $(LEVEL_DIR)/reports/gds.seconds env STREAM_DEF=$(LEVEL_DIR)/final.def \
 		STREAM_LEFS=$(LEVEL_DIR)/lefs.txt STREAM_TOP=$(design_top) STREAM_GDS=$@ \
@@ -133,7 +135,8 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.odb flow/stream.py
 	@tail -1 $(LEVEL_DIR)/logs/gds.log
 
 # VIEWS FOR THE TOP
-# The Liberty model is written from the functional constraints without driving cells, one corner a session.
+# The Liberty model is written from the functional constraints without driving cells, one corner a session. The
+# copies below are cheap and follow dates; every stage that runs a tool has a stamp.
 VIEWS_DIR = $(LEVEL_DIR)/views
 VIEW_CORNERS = SS TT FF
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(design_top)_$(corner)_nldm.lib)
@@ -148,26 +151,39 @@ $(VIEWS_DIR)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc
 $(VIEWS_DIR)/$(design_top).v: $(LEVEL_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(LEVEL_DIR)/final.v $@
-$(VIEWS_DIR)/$(design_top).lef: $(LEVEL_DIR)/final.odb flow/views_lef.tcl flow/platform.tcl
+$(LEVEL_DIR)/stamps/views_lef.hash: $(LEVEL_DIR)/final.odb flow/views_lef.tcl flow/platform.tcl FORCE
+	$(hash_inputs)
+$(VIEWS_DIR)/$(design_top).lef: $(LEVEL_DIR)/stamps/views_lef.hash
 	@mkdir -p $(@D)
 	$(call run_stage,views_lef,env $(FLOW_ENV) $(OPENROAD) flow/views_lef.tcl)
-$(VIEWS_DIR)/$(design_top)_%_nldm.lib: $(LEVEL_DIR)/final.odb $(VIEWS_DIR)/$(LEVEL).model.sdc flow/views_lib.tcl \
-		flow/open_corner.tcl flow/platform.tcl flow/$(LEVEL).tcl flow/$(LEVEL)_finish.tcl
+$(LEVEL_DIR)/stamps/views_lib_%.hash: $(LEVEL_DIR)/final.odb $(VIEWS_DIR)/$(LEVEL).model.sdc flow/views_lib.tcl \
+		flow/open_corner.tcl flow/platform.tcl flow/$(LEVEL).tcl flow/$(LEVEL)_finish.tcl FORCE
+	$(hash_inputs)
+$(VIEWS_DIR)/$(design_top)_%_nldm.lib: $(LEVEL_DIR)/stamps/views_lib_%.hash
 	$(call run_stage,views_lib_$*,env $(FLOW_ENV) CORNER=$* $(OPENROAD) flow/views_lib.tcl)
+
+# A stamp that a pattern rule makes would otherwise be deleted as an intermediate file.
+.PRECIOUS: $(LEVEL_DIR)/stamps/views_lib_%.hash $(LEVEL_DIR)/stamps/timing_%.hash
 
 # TIMING AT EACH CORNER
 # As sign-off reads it, one corner and one mode a session, on the extracted parasitics.
 TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/reports/timing_$(mode)_$(corner).txt))
-$(LEVEL_DIR)/reports/timing_%.txt: $(LEVEL_DIR)/final.odb flow/corner_timing.tcl flow/open_corner.tcl $(LEVEL_SDC)
+$(LEVEL_DIR)/stamps/timing_%.hash: $(LEVEL_DIR)/final.odb flow/corner_timing.tcl flow/open_corner.tcl $(LEVEL_SDC) FORCE
+	$(hash_inputs)
+$(LEVEL_DIR)/reports/timing_%.txt: $(LEVEL_DIR)/stamps/timing_%.hash
 	$(call run_stage,timing_$*,env $(FLOW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		$(OPENROAD) flow/corner_timing.tcl)
 	@cat $@
 
-$(LEVEL_DIR)/reports/final.png: $(LEVEL_DIR)/final.odb flow/picture.py
+$(LEVEL_DIR)/stamps/final_png.hash: $(LEVEL_DIR)/final.odb flow/picture.py FORCE
+	$(hash_inputs)
+$(LEVEL_DIR)/reports/final.png: $(LEVEL_DIR)/stamps/final_png.hash
 	env PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_LEFS=$(LEVEL_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 
 # PICTURE
-$(LEVEL_DIR)/reports/placed.png: $(LEVEL_DIR)/placed.odb flow/picture.py
+$(LEVEL_DIR)/stamps/placed_png.hash: $(LEVEL_DIR)/placed.odb flow/picture.py FORCE
+	$(hash_inputs)
+$(LEVEL_DIR)/reports/placed.png: $(LEVEL_DIR)/stamps/placed_png.hash
 	env PICTURE_DEF=$(LEVEL_DIR)/placed.def PICTURE_LEFS=$(LEVEL_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 
 # FLOOR PLAN CHECK

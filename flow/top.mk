@@ -171,7 +171,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.hash
 
 # GDS
 # The lane's own layout is read under its instances. The SRAMs are black boxes with no layout.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream.py build/spy_lane/final.gds
+$(TOP_DIR)/stamps/gds.hash: $(TOP_DIR)/final.odb flow/stream.py build/spy_lane/final.gds FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.hash
 	@echo "castres_spy: gds"
 	@/usr/bin/time -f "%e" -o $(TOP_DIR)/reports/gds.seconds env STREAM_DEF=$(TOP_DIR)/final.def \
 		STREAM_LEFS=$(TOP_DIR)/lefs.txt STREAM_TOP=castres_spy STREAM_GDS=$@ \
@@ -182,13 +184,18 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream.py build/spy_lane/final.g
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # PICTURE
-$(TOP_DIR)/reports/placed.png: $(TOP_DIR)/placed.odb flow/picture.py
+$(TOP_DIR)/stamps/placed_png.hash: $(TOP_DIR)/placed.odb flow/picture.py FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/reports/placed.png: $(TOP_DIR)/stamps/placed_png.hash
 	env PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 
 # TIMING AT EACH CORNER
 # As sign-off reads it, one corner and one mode a session, on the extracted parasitics.
 TOP_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_DIR)/reports/timing_$(mode)_$(corner).txt))
-$(TOP_DIR)/reports/timing_%.txt: $(TOP_DIR)/final.odb flow/corner_timing.tcl flow/open_corner.tcl $(TOP_SDC)
+.PRECIOUS: $(TOP_DIR)/stamps/timing_%.hash
+$(TOP_DIR)/stamps/timing_%.hash: $(TOP_DIR)/final.odb flow/corner_timing.tcl flow/open_corner.tcl $(TOP_SDC) FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/reports/timing_%.txt: $(TOP_DIR)/stamps/timing_%.hash
 	$(call top_stage,timing_$*,env $(TOP_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		$(OPENROAD) flow/corner_timing.tcl)
 	@cat $@
@@ -215,5 +222,7 @@ top-gds: $(TOP_DIR)/final.gds
 top-timing: $(TOP_TIMING_REPORTS)
 top-finish: top-final top-gds top-timing
 
-$(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.odb flow/picture.py
+$(TOP_DIR)/stamps/final_png.hash: $(TOP_DIR)/final.odb flow/picture.py FORCE
+	$(top_hash_inputs)
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/stamps/final_png.hash
 	env PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_LEFS=$(TOP_DIR)/lefs.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
