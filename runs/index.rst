@@ -297,6 +297,15 @@ views, so they are estimates.
      - 0
      - 0
      - 5,298
+   * - ``lane_pass7``
+     - lane
+     - floor plan in whole rows down and sites up, port paths out of the leakage recovery; GDS, views, sign-off
+     - +10.6
+     - 0
+     - +9.6 (func and shift)
+     - 0
+     - 0
+     - 5,304
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,
@@ -331,3 +340,6 @@ every corner and the lane's leakage",
 the release build, its plan, split and parts, in "Release 1.0 build", and
 the lane's three RTL faults, their tests and the lane built again on the
 repaired RTL in "Sixth pass of the lane: the repaired RTL".
+The lane's seventh pass, which meets its die-area goal and keeps the port
+paths out of the leakage recovery, is in "Seventh pass of the lane: die area
+and port paths".

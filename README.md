@@ -9,7 +9,7 @@ in ASAP7 at 1.122 GHz as eight copies of one hardened lane partition
 (`spy_lane`) beside a top (`castres_spy`) that holds the AXI4-Lite register
 file, capture arming, mismatch merge and all 18 SRAMs.
 
-![spy_lane routed, sixth pass](runs/images/spy_lane_pass6_final.png)
+![spy_lane routed, seventh pass](runs/images/spy_lane_pass7_final.png)
 
 ![castres_spy routed, fifth pass, third post-route round](runs/images/castres_spy_pass5_round3_final.png)
 
@@ -17,25 +17,25 @@ The design is **not signed off**. The lane's RTL was changed at commit
 `c28e766` to mend three faults that lost or withheld data (a word record lost
 at the least live spacing, a stalled link frame written into the input spy
 after AXI owned it, and a stalled or stopped link keeping the record banks
-closed after a disarm; `runs/lane_pass6.rst`). The lane has been built again
-from that RTL (sixth pass, commit `7531877`, with the bench of `9f6f1c0`):
-setup +9.0 ps at SS and hold +7.6 ps at FF, but its sign-off is **SIGNOFF
-FAIL** on one goal, a die of 9,099.1 um2 against at most 9,092, because the
-floor plan rounds the core up to whole sites and the repair's logic took it
-two sites wider (pending row `spy_lane:goals:die_area_um2`). Every other
-check of the lane passes. The top has **not**
-been built on the repaired lane: every top layout on record (the fifth pass
-with its third post-route round, **SIGNOFF PASS**, 29 checks, and the
-release build's top, which reached GDS but not sign-off) holds the lane of
-the RTL before `c28e766`, and those build folders are no longer on this
-machine. Rebuilding the top takes about 10 h 30 min here
-(`runs/release_1_0.rst`), which did not fit in this work; it is the next step.
-The top's figures below are the fifth pass's, from the old lane. On them the
-project's own checks miss four targets at the top: flat, `core_clk` comes to
-627.5 ps of insertion and 262.2 ps of skew at SS (targets 595 and 100 ps),
-flat hold misses by 1.44 ps at FF on one endpoint across lane 1's record
-interface, and the top's idle power is 99.0% of its load at TT (target 15%,
-missed at every corner). Release 1.0 is not made.
+closed after a disarm; `runs/lane_pass6.rst`). The lane's seventh pass, on
+that RTL, is **SIGNOFF PASS** (27 checks, `runs/lane_pass7.rst`): its floor
+plan now keeps the die within its area goal (9,085.4 um2, at most 9,092),
+its leakage recovery leaves the port paths in LVT, setup is +10.6 ps at SS
+and hold +9.6 ps at FF, and every own check of the lane passes (idle power
+14.8% at SS, 0.2 points under the limit). The top has **not** been built on
+the repaired lane: every top layout on record (the fifth pass with its third
+post-route round, **SIGNOFF PASS**, 29 checks, and the release build's top,
+which reached GDS but not sign-off) holds the lane of the RTL before
+`c28e766`. A top on the seventh pass's views had reached global route when
+this was written (`runs/lane_pass7.rst`); the whole top takes about
+10 h 30 min here (`runs/release_1_0.rst`), and its post-route rounds,
+sign-off, flat check and own checks are the next step. The top's figures
+below are the fifth pass's, from the old lane. On them the project's own
+checks miss four targets at the top: flat, `core_clk` comes to 627.5 ps of
+insertion and 262.2 ps of skew at SS (targets 595 and 100 ps), flat hold
+misses by 1.44 ps at FF on one endpoint across lane 1's record interface,
+and the top's idle power is 99.0% of its load at TT (target 15%, missed at
+every corner). Release 1.0 is not made.
 
 The RTL was **frozen** at commit `da3b575`, as `runs/rtl_freeze.rst` records.
 From there on an RTL change needs a reason from a report, a review or a
@@ -46,10 +46,14 @@ for, are the first such change (`runs/top_idle_gating.rst`).
 
 Figures at SS 0.63 V 100 C with 27 ps uncertainty and 5% derates, hold at FF,
 unless noted. "Run" names the record in `runs/`. Top figures rest on the
-SRAMs' typical-only views. The lane column is the sixth pass, on the
+SRAMs' typical-only views. The lane column is the seventh pass, on the
 repaired RTL; the top column is the fifth pass, built on the lane of the RTL
-before the repair. The runs were built from these commits: `lane_pass6` from
-`7531877` (sign-off with the bench of `9f6f1c0`),
+before the repair. The runs were built from these commits: `lane_pass7` from
+`8724cd3` (sign-off with the bench of `7c61f6f` and the pending list of
+`fcd66ea`), `lane_pass6` from `7531877` (sign-off with the bench of
+`9f6f1c0`; its two post-route swaps, which ran at that commit in
+`flow/spy_lane_eco.tcl`, are kept outside the build in
+`flow/retired/spy_lane_pass6_swaps.tcl`),
 `release_1_0` (its lane part) from `a77353a`, `lane_pass5` from `1789333`,
 `top_pass5_round3` from `cc7b96d`, `top_idle_gating` from `8ce247a`,
 `rtl_freeze` from `da3b575`, and `lane_leakage` measured `lane_pass5` and
@@ -57,26 +61,36 @@ before the repair. The runs were built from these commits: `lane_pass6` from
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| core_clk setup | 0.891 ns | +9.0 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | lane_pass6, top_pass5_round3 |
-| hold | every corner and mode | +7.6 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | lane_pass6, top_pass5_round3 |
+| core_clk setup | 0.891 ns | +10.6 ps after extraction | +5.0 ps at SS after the third post-route round and the closing swap, met at every corner and mode | lane_pass7, top_pass5_round3 |
+| hold | every corner and mode | +9.6 ps at FF, func and shift | +2.4 ps at FF, +16.8 ps at TT, +27.4 ps at SS, func and shift | lane_pass7, top_pass5_round3 |
 | flat timing | met at every corner and mode | – | setup +4.6 ps at SS; hold -1.44 ps at FF in mode func on 1 endpoint across lane 1's record interface (missed), met at SS and TT and in mode shift | top_pass5_round3 |
 | bench_crossing_cycles | at most 28 | 27.96 | 27.96 | bench |
 | cells (synthesized) | lane 50,000, top 32,000 | 25,318 | 31,541 on the fourth pass, 32,466 with the root gates | lane_pass4, rtl_freeze, top_idle_gating |
-| starting utilization | 58% | 57.9% with scan flops | 58.2% of the core with macros | rtl_freeze |
-| SLVT share | at most 32% | 4.59% | 3.93% | lane_pass6, top_pass5_round3 |
-| skew | 80 ps in a lane, 100 ps flat | core 46.8 ps, lnk 47.6 ps at SS | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | lane_pass6, top_pass5_round3 |
-| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 220.5 ps, core 284.0 ps (flow report) | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | lane_pass6, top_pass5_round3 |
-| hold-repair area | 8% lane, 10% top | 1.77% at every corner and mode | 6.03% at every corner and mode | lane_pass6, top_pass5_round3 |
-| idle power | at most 15% of full load at every corner | 14.4% / 9.1% / 8.8% at SS / TT / FF on the release build's lane (17.9% at SS before the leakage recovery); not measured on the sixth pass | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | release_1_0, lane_leakage, top_pass5_round3 |
-| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.371%, VSS 0.353% | VDD 1.873%, VSS 1.993%; with the fifth-pass lane's, 2.211% and 2.279% | lane_pass6, top_pass5_round3 |
-| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass6, top_pass5_round3 |
-| coverage | 90% lines and branches | 99.1%, 98.6% | 98.9%, 98.1% | lane_pass6, top_idle_gating |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 95.0% | 93.3%, 90.0% | lane_pass6, top_idle_gating |
-| scan shift | every chain flushes | 8 of 8 (1,000 to 1,001 stages) | 8 of 8 (8,717 to 8,725 stages) | lane_pass6, top_pass5_round3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, goals misses on die area 9,099.1 um2 (at most 9,092; pending) | SIGNOFF PASS, 29 checks | lane_pass6, top_pass5_round3 |
+| starting utilization | 58% | 58.0% with scan flops | 58.2% of the core with macros | lane_pass7, rtl_freeze |
+| SLVT share | at most 32% | 4.55% | 3.93% | lane_pass7, top_pass5_round3 |
+| skew | 80 ps in a lane, 100 ps flat | core 63.0 ps, lnk 50.3 ps at SS | core_clk 262.2 / 221.1 / 202.4 ps flat at SS / TT / FF (missed) | lane_pass7, top_pass5_round3 |
+| insertion | lnk_clk 350 ps, core_clk 595 ps, axi_clk 715 ps | lnk 232.8 ps, core 297.5 ps (flow report) | core 627.5 ps flat at SS (missed; 510.7 ps at TT, 452.8 ps at FF), axi 524.4 ps | lane_pass7, top_pass5_round3 |
+| hold-repair area | 8% lane, 10% top | 2.04% at every corner and mode | 6.03% at every corner and mode | lane_pass7, top_pass5_round3 |
+| idle power | at most 15% of full load at every corner | 14.8% / 9.2% / 9.0% at SS / TT / FF (17.9% at SS on the fifth pass before the leakage recovery) | 99.9% / 99.0% / 99.1% at SS / TT / FF with the root gates (missed), 6.292 of 6.355 mW at TT on the sign-off netlist and parasitics | lane_pass7, lane_leakage, top_pass5_round3 |
+| static IR drop | 1% lane, 2% top, 3% per rail | VDD 0.277%, VSS 0.286% | VDD 1.873%, VSS 1.993%; with the fifth-pass lane's, 2.211% and 2.279% | lane_pass7, top_pass5_round3 |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | lane_pass7, top_pass5_round3 |
+| coverage | 90% lines and branches | 99.1%, 98.6% | 98.9%, 98.1% | lane_pass7, top_idle_gating |
+| mutants | 85% of 30, 70% of 20 control | 90.0%, 95.0% | 93.3%, 90.0% | lane_pass7, top_idle_gating |
+| scan shift | every chain flushes | 8 of 8 (1,000 to 1,001 stages) | 8 of 8 (8,717 to 8,725 stages) | lane_pass7, top_pass5_round3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks | lane_pass7, top_pass5_round3 |
 
 ## Status
 
+* **Lane, seventh pass.** The floor plan rounds the core's height down to
+  whole rows and its width up to whole sites, which brings the die to
+  9,085.4 um2 (the sixth pass's 9,099.1 missed the goal). The lane's leakage
+  recovery leaves every cell on a port path in LVT, since a top built on a
+  recovered lane missed flat setup behind such cells, and takes cells to RVT
+  from 150 ps of slack instead of 200. Built from the floor plan in 140 min
+  with no post-route swap: setup +10.6 ps at SS, hold +9.6 ps at FF,
+  **SIGNOFF PASS** (27 checks), own checks all pass, scan shift 8 of 8. A
+  new replay case catches the sixth pass's mutant survivor 18
+  (`runs/lane_pass7.rst`, `runs/bench.rst`).
 * **Lane RTL repair and sixth pass.** Three faults of the lane's RTL were
   mended at `c28e766`: an age-out record now follows the word records still
   waiting, a frame under way when capture ends gets 48 cycles to reach row 7,
@@ -85,8 +99,8 @@ before the repair. The runs were built from these commits: `lane_pass6` from
   and `drain`; each failed on the RTL before the repair and passes on it.
   The lane, built again from an empty folder, needed two SLVT swaps on its
   tag compare after routing (setup -10.46 ps at SS before them, +9.0 ps
-  after). Its sign-off fails only the die-area goal (above), and the top
-  has not been built on it (`runs/lane_pass6.rst`).
+  after). Its sign-off failed only the die-area goal, which the seventh
+  pass meets (`runs/lane_pass6.rst`).
 * **Lane, fifth pass.** Rebuilt from its floor plan with the new tree and
   constraints: `core_clk` insertion 281.6 ps at SS after extraction (418 ps on
   the fourth pass), setup +4.6 ps, hold +5.4 ps at FF. Its first sign-off run
