@@ -293,9 +293,8 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,527 s in a clean clone with an empty HOME at commit `9079a0e`,
-beside other runs on three cores; the top's mutants, 1,150 s, are the
-longest part, and the lane's coverage took 394 s beside its mutants).
+a time (1,502 s in a clean clone with an empty HOME at commit `a94b45b`,
+beside the lane's detailed route on eight threads; 1,527 s at `9079a0e`).
 
 ## Layout
 
