@@ -131,6 +131,7 @@ module castres_spy_tb;
   string test_name;
   real period_ns;
   int unsigned core_cycle = 0;
+  real core_edge_time = 0.0;
   bit finished = 0;
   bit debug = 0;
   bit started = 0;
@@ -182,8 +183,10 @@ module castres_spy_tb;
   end
 
   // The master's divider toggles the phase on every core cycle, so even core edges are AXI edges.
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    core_edge_time <= $realtime;
+  end
 
   always @(negedge core_clk)
     axi_phase = core_cycle[0] == 1'b0;
@@ -290,6 +293,8 @@ module castres_spy_tb;
   endtask
 
   // LINK SOURCES
+  real row7_driven [LANES] = '{default: 0.0};
+
   function automatic logic [2047:0] make_frame(bit bc0);
     logic [2047:0] frame;
     /*verilator unroll_disable*/
@@ -472,6 +477,8 @@ module castres_spy_tb;
         valid = 1;
         sent_row = m.row_out;
         m.row_out = (m.row_out + 1) % ROWS;
+        if (sent_row == ROWS - 1)
+          row7_driven[i] = $realtime;
       end
     end
 
@@ -693,6 +700,7 @@ module castres_spy_tb;
   bit aw_seen = 0;
   bit w_seen = 0;
   real last_write_time = 0.0;
+  int unsigned address_accepted = 0;  // core edge of the last address handshake
   int response_order[$];
 
   task automatic wait_pre();
@@ -711,8 +719,10 @@ module castres_spy_tb;
     guard = 0;
     forever begin
       wait_pre();
-      if (s_axi_arready === 1'b1)
+      if (s_axi_arready === 1'b1) begin
+        address_accepted = core_cycle + 1;
         break;
+      end
       guard++;
       if (guard > AXI_TIMEOUT)
         fail($sformatf("read of %04h never accepted", address));
@@ -751,8 +761,10 @@ module castres_spy_tb;
     guard = 0;
     while (!address_done || !data_done) begin
       wait_pre();
-      if (s_axi_awvalid && s_axi_awready === 1'b1)
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
         address_done = 1;
+        address_accepted = core_cycle + 1;
+      end
       if (s_axi_wvalid && s_axi_wready === 1'b1) begin
         data_done = 1;
         last_write_time = $realtime + period_ns / 2;
@@ -3366,10 +3378,263 @@ module castres_spy_tb;
     check_records();
   endtask
 
+  // FRAME AT THE EDGE OF THE CAPTURE WINDOW
+  // A frame of EDGE_LANE is held at row EDGE_ROW while a word mismatch on EDGE_TRIGGER freezes the capture. The
+  // freeze comes from the interrupt because tc_irq rises at the very edge at which STATE becomes FROZEN, which a
+  // COMMAND write does not show. The first access to the spy has its address handshake at the first AXI edge 64
+  // cycles or more after that edge.
+  localparam int EDGE_LANE = 1;
+  localparam int EDGE_TRIGGER = 6;
+  localparam int EDGE_ROW = 5;
+  localparam int SPY_REACH = 64;
+  localparam int CAPTURE_SPINE = 3;         // core edges from STATE to the lane's registered cfg_capture
+  localparam int FINISH_WINDOW = 48;
+  localparam int ROW_SYNC = 2;              // core edges from the first after row 7's FIFO write to the row register
+  localparam int AXI_ISSUE = 5;             // core edges from a request at an odd negedge to its address handshake
+
+  // Trial 0 is the frame written at the last cycle of the window, trial 1 the frame one cycle too late: row 7 at the
+  // row register at FROZEN + 3 + 48 and FROZEN + 3 + 49. Holds count core cycles from the negedge where tc_irq is
+  // first seen. Row 7 moves in steps of 3.5 cycles as the hold grows, since rows 5 to 7 leave on link edges, so the
+  // trigger's live crossing is shifted by 2 cycles to set the phase of the freeze against the lane's link. A sweep
+  // then gave row 7 at FROZEN + 51 for holds 33 to 35 in trial 0 and at FROZEN + 52 for holds 34 to 36 in trial 1,
+  // and each hold is the middle of its step. edge_trial checks the link timing that these values rely on.
+  localparam int EDGE_SHIFT [2] = '{2, 2};
+  localparam int EDGE_HOLD [2] = '{34, 35};
+
+  function automatic string frozen_text(int cycle, int frozen);
+    return $sformatf("cycle %0d (FROZEN + %0d)", cycle, cycle - frozen);
+  endfunction
+
+  task automatic wait_irq_freeze(string what, output int frozen, output real frozen_time);
+    int guard;
+    guard = 0;
+    while (tc_irq !== 1'b1) begin
+      cycles(1);
+      guard++;
+      if (guard > 3 * CROSSING)
+        fail({what, ": no interrupt froze the capture"});
+    end
+    frozen = core_cycle;
+    frozen_time = core_edge_time;
+    if (arming != FROZEN)
+      fail($sformatf("%s: tc_irq rose at %s with the bench arming model in %0d", what, frozen_text(frozen, frozen),
+                     arming));
+  endtask
+
+  task automatic wait_axi_issue(int edge_number, int frozen, string what, output int handshake);
+    handshake = edge_number + edge_number % 2;
+    if (int'(core_cycle) > handshake - AXI_ISSUE || axi_requests.size() != 0 || read_open || write_open)
+      fail($sformatf("%s: AXI is not free for a handshake at %s", what, frozen_text(handshake, frozen)));
+    cycles(handshake - AXI_ISSUE - int'(core_cycle));
+  endtask
+
+  task automatic edge_read(int lane, int slot, int row, int half, int dword, logic [31:0] expected, int frozen,
+                           string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(input_spy_address(lane, slot, row, half, dword), data, response);
+    if (response != OKAY || data != expected)
+      fail($sformatf("%s: lane %0d slot %0d row %0d half %0d dword %0d read at %s answered %0d with %08h, %s %08h",
+                     what, lane, slot & 15, row, half, dword, frozen_text(address_accepted, frozen), response, data,
+                     "expected", expected));
+  endtask
+
+  task automatic expect_handshake(int handshake, int frozen, string what);
+    if (address_accepted != handshake)
+      fail($sformatf("%s: first spy access accepted at %s, not at %s", what, frozen_text(address_accepted, frozen),
+                     frozen_text(handshake, frozen)));
+  endtask
+
+  task automatic edge_trial(int trial, string what, output int slot, output int frozen, output logic [31:0] prior,
+                            output int held);
+    int guard;
+    logic [11:0] tag;
+    int arrival;
+    int target;
+    real frozen_time;
+    real released;
+    real fifo_write;
+
+    // capture
+    arm_and_sync();
+    clear_irq();
+    pulse_crossing_zero();
+    expect_state(CAPTURING, what);
+    crossings(2);
+
+    // held frame, then freeze
+    lanes[EDGE_LANE].halt_row = EDGE_ROW;
+    guard = 0;
+    while (lanes[EDGE_LANE].row_out != EDGE_ROW) begin
+      cycles(1);
+      guard++;
+      if (guard > 2 * CROSSING)
+        fail({what, ": link never held inside a frame"});
+    end
+    reg_read(lane_input_spy(EDGE_LANE), prior);
+    slot = (int'(prior[3:0]) + 1) % 16;
+    tag = 12'(lanes[EDGE_LANE].spy_framer.frame_tag);
+    single_mismatch(EDGE_TRIGGER, 0, 2);
+    plan(EDGE_TRIGGER, 0, 0, PLAN_SHIFT, '0, EDGE_SHIFT[trial]);
+    wait_irq_freeze(what, frozen, frozen_time);
+
+    // release
+    cycles(EDGE_HOLD[trial]);
+    lanes[EDGE_LANE].halt_row = -1;
+    released = $realtime;
+    guard = 0;
+    while (row7_driven[EDGE_LANE] < released) begin
+      cycles(1);
+      guard++;
+      if (guard > CROSSING)
+        fail({what, ": held frame never finished on the link"});
+    end
+    held = find_frame(lanes[EDGE_LANE], tag);
+    if (held < 1 || lanes[EDGE_LANE].frame_tags[held - 1] != prior[27:16])
+      fail($sformatf("%s: lane %0d input spy newest tag %0d is not the frame before the held one, %0d", what,
+                     EDGE_LANE, prior[27:16], tag));
+
+    // row 7 arrival
+    fifo_write = (row7_driven[EDGE_LANE] + 3 * LINK_HALF_PS[EDGE_LANE] / 1000.0 - frozen_time) / period_ns;
+    arrival = int'($ceil(fifo_write)) + ROW_SYNC;
+    target = CAPTURE_SPINE + FINISH_WINDOW + trial;
+    if (arrival != target)
+      fail($sformatf("%s: the link brings row 7 of lane %0d to the row register at FROZEN + %0d, not %0d %s", what,
+                     EDGE_LANE, arrival, target, "(sweep EDGE_SHIFT and EDGE_HOLD again)"));
+  endtask
+
+  task automatic frame_after_window(output logic [31:0] status);
+    string what;
+    int slot;
+    int frozen;
+    int held;
+    int handshake;
+    logic [2047:0] frame;
+    logic [11:0] tag;
+    what = "frame ending one cycle after the window";
+    edge_trial(1, what, slot, frozen, status, held);
+    frame = lanes[EDGE_LANE].frames[held];
+    tag = lanes[EDGE_LANE].frame_tags[held];
+    wait_axi_issue(frozen + SPY_REACH, frozen, what, handshake);
+
+    // row 7 by AXI
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 4; d++) begin
+        logic [15:0] address;
+        logic [1:0] response;
+        address = input_spy_address(EDGE_LANE, slot, 7, h, d);
+        axi_write(address, stall_fill(address), 4'hF, response);
+        if (h == 0 && d == 0)
+          expect_handshake(handshake, frozen, what);
+        if (response != OKAY)
+          fail($sformatf("%s: lane %0d slot %0d row 7 half %0d dword %0d write at %s answered %0d", what, EDGE_LANE,
+                         slot, h, d, frozen_text(address_accepted, frozen), response));
+      end
+    end
+
+    // read back
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 4; d++)
+        edge_read(EDGE_LANE, slot, 7, h, d, stall_fill(input_spy_address(EDGE_LANE, slot, 7, h, d)), frozen,
+                  {what, ", written by AXI"});
+    end
+
+    // status unchanged
+    begin
+      logic [31:0] data;
+      reg_read(lane_input_spy(EDGE_LANE), data);
+      if (data != status)
+        fail($sformatf("%s: lane %0d slot %0d row 7 of tag %0d: input spy status at %s reads %08h (newest slot %0d %s",
+                       what, EDGE_LANE, slot, tag, frozen_text(address_accepted, frozen), data, data[3:0],
+                       $sformatf("tag %0d), and %08h (newest slot %0d tag %0d) before the freeze", data[27:16], status,
+                                 status[3:0], status[27:16])));
+    end
+
+    // rows inside the window
+    /*verilator unroll_disable*/
+    for (int r = 0; r < ROWS - 1; r++) begin
+      /*verilator unroll_disable*/
+      for (int h = 0; h < 2; h++) begin
+        /*verilator unroll_disable*/
+        for (int d = 0; d < 4; d++)
+          edge_read(EDGE_LANE, slot, r, h, d, frame[256 * r + 128 * h + 32 * d +: 32], frozen, what);
+      end
+    end
+    disarm();
+    check_records();
+  endtask
+
+  // The cut frame left the count at the slot after after_status, so this capture's first frame went there.
+  task automatic frame_inside_window(logic [31:0] after_status);
+    string what;
+    int slot;
+    int frozen;
+    int held;
+    int captured;
+    int handshake;
+    logic [31:0] prior;
+    logic [2047:0] frame;
+    logic [2047:0] previous;
+    logic [2047:0] opening;
+    logic [11:0] tag;
+    what = "frame ending at the last cycle of the window";
+    edge_trial(0, what, slot, frozen, prior, held);
+    captured = (slot - int'(after_status[3:0]) + 16) % 16;
+    if (captured < 2 || held + 1 - captured < 0)
+      fail($sformatf("%s: lane %0d captured %0d frames before the held one", what, EDGE_LANE, captured - 1));
+    frame = lanes[EDGE_LANE].frames[held];
+    tag = lanes[EDGE_LANE].frame_tags[held];
+    previous = lanes[EDGE_LANE].frames[held - 1];
+    opening = lanes[EDGE_LANE].frames[held + 1 - captured];
+    wait_axi_issue(frozen + SPY_REACH, frozen, what, handshake);
+
+    // last lane word first
+    edge_read(EDGE_LANE, slot, 7, 1, 3, frame[2047 -: 32], frozen, what);
+    expect_handshake(handshake, frozen, what);
+
+    // previous slot
+    edge_read(EDGE_LANE, slot - 1, 7, 1, 3, previous[2047 -: 32], frozen, {what, ", previous frame"});
+
+    // whole frame
+    /*verilator unroll_disable*/
+    for (int r = 0; r < ROWS; r++) begin
+      /*verilator unroll_disable*/
+      for (int h = 0; h < 2; h++) begin
+        /*verilator unroll_disable*/
+        for (int d = 0; d < 4; d++)
+          edge_read(EDGE_LANE, slot, r, h, d, frame[256 * r + 128 * h + 32 * d +: 32], frozen, what);
+      end
+    end
+
+    // status advanced
+    begin
+      logic [31:0] data;
+      reg_read(lane_input_spy(EDGE_LANE), data);
+      if (data[3:0] != slot || data[27:16] != tag)
+        fail($sformatf("%s: lane %0d slot %0d row 7 of tag %0d: input spy status reads %08h at %s", what, EDGE_LANE,
+                       slot, tag, data, frozen_text(address_accepted, frozen)));
+    end
+
+    // first frame of this capture
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 4; d++)
+      edge_read(EDGE_LANE, int'(after_status[3:0]) + 1, 0, 0, d, opening[32 * d +: 32], frozen,
+                {what, ", first frame after the cut one"});
+    disarm();
+    check_records();
+  endtask
+
   task automatic test_stalls();
+    logic [31:0] status;
     bring_up(10'd4, 1);
     stalled_capture(0);
     stalled_capture(1);
+    frame_after_window(status);
+    frame_inside_window(status);
   endtask
 
   // CLUSTER VECTORS
