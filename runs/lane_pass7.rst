@@ -223,4 +223,7 @@ Not done and weaknesses
   because those stages compared file dates. They take content stamps since
   ``759ee2d``.
 * The lane's last input-spy write comes 6 to 9 cycles before the spies open
-  to AXI (``lane_pass6``), a margin that no bench case measures.
+  to AXI (``lane_pass6``), a margin that no bench case measured when this
+  pass was signed off. The stalls run now holds a frame to the last cycle of
+  the window, and a scratch probe read 10 cycles (``bench``, Frames at the
+  edge of the capture window).
