@@ -207,6 +207,32 @@ crossings' proof on 288 endpoints at every corner. The idle share at SS,
 1.102 of 7.470 mW, is 0.2 points under its limit, as the scratch sessions
 on the sixth pass foretold; the recovery has little room left.
 
+Rebuild from an empty build folder
+----------------------------------
+
+The build folder of this pass was lost with its machine. ``make finish
+LEVEL=spy_lane`` at ``bf2dabd`` (flow files of this pass) rebuilt the lane
+from an empty folder at eight threads, alone for its first 67 minutes:
+4,012 s of stage time, 2,644 s of it the detailed route. Every figure came
+out as above: setup +28.7 ps at global route, the same ECO lines (3 swaps,
+858 and 7,823 cells, 3,438 port cells of which 2,201 stay LVT, setup 9.07 to
+10.60 ps) and the same timing at every corner and mode.
+
+``make signoff-lane SIGNOFF_JOBS=3`` at ``34f7e12``, whose bench adds the
+window-edge case of the stalls run (``bench``), beside the top's route:
+2,429 s, **SIGNOFF PASS**, 27 checks passed. Its 14 figures equal the first
+run's, so ``--record`` left ``runs/signoff.csv`` unchanged: coverage 99.1% /
+98.6%, mutants 90.0% (27 of 30) / 95.0% (19 of 20), power 8.78 mW, IR 0.277%
+/ 0.286%. The own checks were not run again on this folder.
+
+A scratch session ran the detailed router on this pass's routed database
+with nothing changed, at three threads, to see whether a post-route patch
+could route only what it touched. Pin access took 6.5 minutes, and the first
+iteration went over the whole block in 17 minutes and found 243 violations
+on the routing that had ended clean. It was stopped there. A patch route
+costs about as much as routing every net here, so the top's post-route
+rounds keep taking every net's wires off.
+
 Not done and weaknesses
 -----------------------
 
