@@ -7,7 +7,8 @@
 #   setup                  at SS in mode func, the setup slack of every pin on those two lists, and of the paths
 #                          launched from each clock pin on the clock slew list, in reports/eco_setup.txt
 #                          ('pin slack_ps', or 'pin none' where no path is constrained), and the wide nets on the
-#                          paths under eco_wide_slack_ps, in reports/eco_wide_nets.txt;
+#                          paths under eco_wide_slack_ps, in reports/eco_wide_nets.txt, and the slow buffers on the
+#                          paths under eco_size_slack_ps, in reports/eco_size.txt;
 #   clock_slew             at TT in mode func, the corner of sign-off's clock-pin slew limit, every register clock
 #                          pin whose slew is over eco_clock_slew_select_ps, as 'pin slew_ps', in
 #                          reports/eco_clock_slew.txt;
@@ -257,6 +258,47 @@ if {$list eq "port_clock"} {
     if {[llength $lines]} { puts $channel [join $lines \n] }
     close $channel
     puts "eco wide nets: [llength $lines] nets on $::wide_path_count endpoints"
+
+    # Setup drivers for the patch's sizing (flow/top_eco_settings.tcl, eco_size_masters), in
+    # reports/eco_size.txt as 'cell master new_master worst_slack_ps output_slew_ps'. A clock net's driver is left
+    # to the clock lists.
+    set sized [dict create]
+    set size_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $eco_size_slack_ps]
+    foreach path $size_paths {
+        set slack [get_property $path slack]
+        if {$slack eq "" || ![string is double $slack]} { error "no slack on the setup path to [get_full_name [get_property $path endpoint]]" }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_(L|R|SL))$} $master -> drive flavour]} continue
+            if {![dict exists $eco_size_masters $drive]} continue
+            set net [[eco_db_iterm $pin] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $eco_size_slew_ps} continue
+            set name [get_full_name $cell]
+            if {[dict exists $sized $name]} {
+                lassign [dict get $sized $name] from to worst out_slew
+                dict set sized $name [list $from $to [expr {min($worst, $slack)}] $out_slew]
+                continue
+            }
+            dict set sized $name [list $master [dict get $eco_size_masters $drive]_$flavour $slack $slew]
+        }
+    }
+    set lines {}
+    dict for {name entry} $sized {
+        lassign $entry from to worst slew
+        lappend lines [format "%s %s %s %.2f %.1f" $name $from $to $worst $slew]
+    }
+    set channel [open $out/reports/${eco_tag}_size.txt w]
+    puts $channel "# func at SS: [llength $lines] buffers over $eco_size_slew_ps ps of output slew on the paths of [llength $size_paths] endpoints under $eco_size_slack_ps ps of setup slack (cell, master, new master, worst slack ps, output slew ps)"
+    if {[llength $lines]} { puts $channel [join $lines \n] }
+    close $channel
+    puts "eco setup drivers: [llength $lines] buffers on [llength $size_paths] endpoints"
 } else {
     # The registers that the patch gives a clock leaf of their own are clocked later by the leaf's delay, so their
     # endpoints are taken up to that much more slack.

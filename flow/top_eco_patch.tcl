@@ -7,6 +7,8 @@
 #   WIDE    the wide nets on the failing setup paths at SS (flow/top_eco_list.tcl) get a buffer for each group of
 #           their far loads (the fourth pass: 62 endpoints of the SRAM wrappers failed by up to 68.1 ps behind the
 #           chip enables of lanes 1 and 2);
+#   SIZE    the slow buffers on the failing setup paths at SS (flow/top_eco_list.tcl) take the next drive (the
+#           sixth pass: a string of four BUFx2 placement buffers behind op_write, 44.8 ps short after round 1);
 #   SLEW    repair_design at the slow and fast corners mends the nets over the slew target (under sign-off's limit
 #           by a margin), capacitance and fanout limits that a threshold swap could not (the third pass: 44 pins at
 #           SS and 58 at FF over 320 ps);
@@ -150,6 +152,26 @@ foreach line [split [read [open $wide_file]] \n] {
     incr split_cells $buffers
     lappend split_lines [format "wide_net %s loads %d slack_ss %.1f load_slew_ss %.1f buffers %d loads_left_on_driver %d" \
         $net_name $fanout $worst $slew $buffers $kept]
+}
+
+# SETUP DRIVERS
+# Each listed buffer (flow/top_eco_list.tcl, at SS) takes its new master in place; legalization moves it where the
+# wider cell no longer fits, and its nets are routed again.
+set size_file $out/reports/${eco_tag}_size.txt
+if {![file exists $size_file]} { error "no $size_file: the setup list comes first" }
+set size_lines {}
+foreach line [split [read [open $size_file]] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 5} { error "$size_file: unparsed line '$line'" }
+    lassign $line name from to worst slew
+    if {![string is double -strict $worst] || ![string is double -strict $slew]} { error "$size_file: unparsed line '$line'" }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { error "setup drivers: no instance $name" }
+    if {[[$inst getMaster] getName] ne $from} { error "setup drivers: $name is [[$inst getMaster] getName], not $from" }
+    set master [$db findMaster $to]
+    if {$master eq "NULL"} { error "setup drivers: no master $to" }
+    if {![$inst swapMaster $master]} { error "setup drivers: swapMaster failed on $name" }
+    lappend size_lines [format "size %s %s to %s slack_ss %.1f slew_ss %.1f" $name $from $to $worst $slew]
 }
 
 # SLEW
@@ -363,13 +385,14 @@ set lines [list \
     "port_clock_changes [llength $port_clock_lines]" \
     "clock_leaves       $clock_leaves ($clock_skipped listed pins left, short of launch slack)" \
     "wide_nets_split    $split_nets, with $split_cells buffers (setup list and slew target)" \
+    "buffers_sized      [llength $size_lines] (setup drivers)" \
     "nets_changed       $rerouted ($removed removed), routed again globally" \
     "nets_unwired       $unwired, all routed again in detail on their guides" \
     "slew_repeaters     $repeaters" \
     "router_violations  $violations" \
     "antenna_nets       $antenna_nets"]
 set channel [open $out/reports/${eco_tag}.txt w]
-puts $channel [join [concat $lines $port_clock_lines $clock_leaf_lines $split_lines $repeater_lines $hold_lines] \n]
+puts $channel [join [concat $lines $port_clock_lines $clock_leaf_lines $split_lines $size_lines $repeater_lines $hold_lines] \n]
 close $channel
 puts [join $lines \n]
 write_stage $eco_tag

@@ -98,6 +98,16 @@ set eco_wide_group_loads 16
 set eco_wide_min_loads 4
 set eco_wide_cell BUFx6f_ASAP7_75t_L
 
+# Setup drivers: a buffer on a path whose setup slack at SS (mode func) is under eco_size_slack_ps, with over
+# eco_size_slew_ps of slew at its output, takes the next drive of its kind and its own threshold flavour in the
+# patch (eco_size_masters, from one drive to the next); its place, nets and every other cell stay. The sixth pass's
+# first round left three endpoints failing by up to 44.8 ps at SS (op_write into input spies 6 and 7 and output
+# spy 6), all behind one string of four BUFx2 placement buffers driving 14 to 37 fF at 69 to 162 ps of slew, every
+# one already SLVT, so that the threshold swaps had nothing left to take.
+set eco_size_slack_ps 15
+set eco_size_slew_ps 60
+set eco_size_masters {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f}
+
 # A net whose pins are still over the slew limit on the extraction after the patch's repair_design gets a repeater
 # of this cell halfway between its driver and its loads' centre, driving every load. repair_design sizes and
 # buffers on estimated wires, so it saw no violation on the fifth pass's 16 such nets at SS: two or three loads
