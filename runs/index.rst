@@ -252,6 +252,15 @@ views, so they are estimates.
      - 0
      - 0 router markers
      - 105,755 with macros
+   * - ``top_pass6``
+     - top
+     - on the lane's seventh pass: three post-route rounds with the setup drivers, closing swap, GDS, timing at every corner (sign-off not run)
+     - +8.5
+     - 0
+     - +3.2
+     - 0
+     - 0 router markers
+     - 105,584 (the flow's cell area, as above)
    * - ``top_tree_routes_trial``
      - top
      - tree stage with a trim on global routes, stopped in its repair
@@ -343,3 +352,5 @@ repaired RTL in "Sixth pass of the lane: the repaired RTL".
 The lane's seventh pass, which meets its die-area goal and keeps the port
 paths out of the leakage recovery, is in "Seventh pass of the lane: die area
 and port paths".
+The top built on that lane, with the setup drivers of its post-route patch,
+is in "Sixth pass of the top: on the repaired lane".

@@ -162,3 +162,99 @@ round's lists, which had written the same size list, and the database was
 marked current by hand. A clean build runs round 1 once on the committed
 scripts; at a fixed thread count it gives the same database (not run again
 here).
+
+Round 2
+~~~~~~~
+
+``make top-eco2`` (05:14 to 06:34 UTC). Swaps: 2, for slew; setup +9.5 ps at
+SS. The lists: 25 hold endpoints at FF in mode func (worst -16.7 ps, two
+across a lane's pins) and 18 in mode shift, 5 register clock pins over 56 ps
+of slew at TT, one setup driver (``place15032``, a ``BUFx2`` at +9.5 ps with
+114 ps of output slew). The patch (4,392 s) added 47 cells (27 hold cells, one
+clock leaf), repaired 64 pins over the slew target, and routed all 59,317
+nets again with no violation and no antenna net.
+
+Round 3's extraction of it read setup **+10.8 ps** at SS, hold +10.1 ps at
+SS and +2.6 ps at FF (3 endpoints under the 4 ps that the lists take, in
+each mode), no pin over the slew limit and no register clock pin over 56 ps
+at TT; core_clk insertion 577.7 ps and skew 269.4 ps, axi_clk 890.5 /
+227.1 ps, 47,402 cells.
+
+Round 3 and the closing stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco3`` (06:34 to 07:54 UTC). No swap, no setup driver; 3 hold
+cells on the 3 listed endpoints, 11 pins over the slew target repaired, one
+net of 76 loads split with 5 buffers; 13 new cells, 21 nets routed again
+globally and all 59,399 in detail (4,543 s), with no violation and no
+antenna net.
+
+``make top-finish`` (07:54 to 08:10 UTC): the closing swap on round 3's
+extraction found nothing to swap (setup +8.5 ps at SS, no pin over the slew
+limit); fill (488 s), GDS (31 s: 160 cells, 0 errors) and timing at every
+corner and mode on the final extraction, one corner and mode a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Violators
+   * - func
+     - SS
+     - +8.5
+     - +11.5
+     - 0
+   * - func
+     - TT
+     - +130.3
+     - +10.9
+     - 0
+   * - func
+     - FF
+     - +201.5
+     - +3.2
+     - 0
+   * - shift
+     - SS
+     - +3,574.9
+     - +11.5
+     - 0
+   * - shift
+     - TT
+     - +3,660.4
+     - +10.9
+     - 0
+   * - shift
+     - FF
+     - +3,710.0
+     - +3.2
+     - 0
+
+Final database: 47,415 cells, 105,583.8 um2 of cells, utilization 0.958
+with fill; core_clk insertion 578.9 ps and skew 270.6 ps at SS, axi_clk
+889.2 / 226.1 ps (the flow's figures, on the lanes' views). The picture is
+``runs/images/castres_spy_pass6_final.png``.
+
+Not yet run on this database
+----------------------------
+
+When this record was written, sign-off of the top (``make signoff-top``,
+about 1 h 55 min on twelve cores), the top's own checks (flat timing and
+clocks, hold-repair area, SLVT share, IR split, idle power) and the scan
+shift had not run on it, so the sixth pass is **not signed off** and none of
+the fifth pass's misses (flat skew and insertion, flat hold, idle power) is
+known to be mended or kept. The flow's core_clk skew of 270.6 ps on the
+views is of the fifth pass's size (262.2 ps flat there).
+
+Weaknesses
+----------
+
+* The setup drivers speed the paths after the hold lists are made, and in
+  round 3 no list follows them; in this pass round 3 sized none, and hold
+  at FF is +3.2 ps on the final extraction.
+* The launch of ``op_write`` behind two clock gates and the capture in the
+  input spies behind their stage gates stand about 190 ps apart on
+  core_clk; the sized buffers cover it, the tree does not.

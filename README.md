@@ -11,6 +11,8 @@ file, capture arming, mismatch merge and all 18 SRAMs.
 
 ![spy_lane routed, seventh pass](runs/images/spy_lane_pass7_final.png)
 
+![castres_spy routed, sixth pass, on the repaired lane](runs/images/castres_spy_pass6_final.png)
+
 ![castres_spy routed, fifth pass, third post-route round](runs/images/castres_spy_pass5_round3_final.png)
 
 The design is **not signed off**. The lane's RTL was changed at commit
@@ -22,15 +24,16 @@ that RTL, is **SIGNOFF PASS** (27 checks, `runs/lane_pass7.rst`): its floor
 plan now keeps the die within its area goal (9,085.4 um2, at most 9,092),
 its leakage recovery leaves the port paths in LVT, setup is +10.6 ps at SS
 and hold +9.6 ps at FF, and every own check of the lane passes (idle power
-14.8% at SS, 0.2 points under the limit). The top has **not** been built on
-the repaired lane: every top layout on record (the fifth pass with its third
-post-route round, **SIGNOFF PASS**, 29 checks, and the release build's top,
-which reached GDS but not sign-off) holds the lane of the RTL before
-`c28e766`. A top on the seventh pass's views had reached global route when
-this was written (`runs/lane_pass7.rst`); the whole top takes about
-10 h 30 min here (`runs/release_1_0.rst`), and its post-route rounds,
-sign-off, flat check and own checks are the next step. The top's figures
-below are the fifth pass's, from the old lane. On them the project's own
+14.8% at SS, 0.2 points under the limit). The top's signed-off layout (the
+fifth pass with its third post-route round, **SIGNOFF PASS**, 29 checks) and
+the release build's top, which reached GDS but not sign-off, hold the lane of
+the RTL before `c28e766`. The top's sixth pass, on the seventh pass's views, is routed
+to GDS (`runs/top_pass6.rst`, flow of `5f63d49`): after three post-route
+rounds and the closing swap its own timing on the lanes' views meets every
+corner and mode (setup +8.5 ps at SS, hold +3.2 ps at FF), with no router
+violation. Its sign-off, flat check, own checks and scan shift had not run
+when this was written, so it is not signed off. The top's figures below are
+the fifth pass's, from the old lane. On them the project's own
 checks miss four targets at the top: flat, `core_clk` comes to 627.5 ps of
 insertion and 262.2 ps of skew at SS (targets 595 and 100 ps), flat hold
 misses by 1.44 ps at FF on one endpoint across lane 1's record interface,
@@ -293,8 +296,9 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,502 s in a clean clone with an empty HOME at commit `a94b45b`,
-beside the lane's detailed route on eight threads; 1,527 s at `9079a0e`).
+a time (1,162 s in a clean clone with an empty HOME at commit `5f63d49`,
+at the lowest priority beside the top's post-route round on twelve threads;
+1,614 s at `098bbb5` beside the top's detailed route).
 
 ## Layout
 
