@@ -238,15 +238,26 @@ with fill; core_clk insertion 578.9 ps and skew 270.6 ps at SS, axi_clk
 889.2 / 226.1 ps (the flow's figures, on the lanes' views). The picture is
 ``runs/images/castres_spy_pass6_final.png``.
 
+Scan shift
+----------
+
+``make scan-shift LEVEL=castres_spy DB=build/castres_spy/final.odb``
+(09:57 to 10:17 UTC, 1,153 s, of which simulation 1,051 s): **SCAN SHIFT
+PASS**, all eight chains flush, 8,733 stages on chains 0 to 6 and 8,725 on
+chain 7, inverted, 48 bits checked each.
+
 Not yet run on this database
 ----------------------------
 
 When this record was written, sign-off of the top (``make signoff-top``,
-about 1 h 55 min on twelve cores), the top's own checks (flat timing and
-clocks, hold-repair area, SLVT share, IR split, idle power) and the scan
-shift had not run on it, so the sixth pass is **not signed off** and none of
-the fifth pass's misses (flat skew and insertion, flat hold, idle power) is
-known to be mended or kept. The flow's core_clk skew of 270.6 ps on the
+about 1 h 55 min on twelve cores) had not run on it, so the sixth pass is
+**not signed off**. The top's own checks were started at 10:27 UTC on the
+parasitics of ``signoff run signoff/castres_spy.toml --only parasitics``
+into a folder of its own (1,369 s; on the lane the same command gave SPEF
+files equal to the full run's but for the date line); the IR split needs the
+full run's report and did not run. Until their results are recorded, none
+of the fifth pass's misses (flat skew and insertion, flat hold, idle power)
+is known to be mended or kept. The flow's core_clk skew of 270.6 ps on the
 views is of the fifth pass's size (262.2 ps flat there).
 
 Weaknesses
