@@ -246,26 +246,28 @@ Scan shift
 PASS**, all eight chains flush, 8,733 stages on chains 0 to 6 and 8,725 on
 chain 7, inverted, 48 bits checked each.
 
+Own checks
+----------
+
+Started at 10:27 UTC on 2026-12-31 with ``TOP_OUT`` set to the parasitics of
+``signoff run signoff/castres_spy.toml --only parasitics`` in a folder of
+its own (1,369 s), and ``LANE_OUT`` set to the lane's sign-off run. The IR
+split needs the full sign-off report and did not run.
+
+* Flat timing (``check-flat``): **missed** at SS in mode func, setup
+  -10.7 ps on one endpoint (path not yet read); met at TT and FF and in mode
+  shift (setup +149.4 ps at FF func, hold +3.2 ps at FF, +10.9 ps at TT,
+  +11.5 ps at SS).
+* Flat clocks (``check-clocks-flat``): core_clk insertion 624.4 / 505.2 /
+  444.9 ps at SS / TT / FF (595 ps: **missed** at SS), skew 271.9 / 226.9 /
+  204.8 ps (100 ps: **missed**); axi_clk insertion 548.6 ps at SS passes.
+* Hold-repair area 3.83% (at most 10%) and SLVT share 4.28% (at most 32%)
+  pass.
+* Idle power: **missed**, 99.9 / 98.9 / 99.0% of full load at SS / TT / FF
+  (6.179 of 6.246 mW at TT), as on the fifth pass.
+
 Not yet run on this database
 ----------------------------
 
-When this record was written, sign-off of the top (``make signoff-top``,
-about 1 h 55 min on twelve cores) had not run on it, so the sixth pass is
-**not signed off**. The top's own checks were started at 10:27 UTC on the
-parasitics of ``signoff run signoff/castres_spy.toml --only parasitics``
-into a folder of its own (1,369 s; on the lane the same command gave SPEF
-files equal to the full run's but for the date line); the IR split needs the
-full run's report and did not run. Until their results are recorded, none
-of the fifth pass's misses (flat skew and insertion, flat hold, idle power)
-is known to be mended or kept. The flow's core_clk skew of 270.6 ps on the
-views is of the fifth pass's size (262.2 ps flat there).
-
-Weaknesses
-----------
-
-* The setup drivers speed the paths after the hold lists are made, and in
-  round 3 no list follows them; in this pass round 3 sized none, and hold
-  at FF is +3.2 ps on the final extraction.
-* The launch of ``op_write`` behind two clock gates and the capture in the
-  input spies behind their stage gates stand about 190 ps apart on
-  core_clk; the sized buffers cover it, the tree does not.
+Sign-off of the top (``make signoff-top``, about 1 h 55 min on twelve cores)
+has not run on it, so the sixth pass is **not signed off**.
