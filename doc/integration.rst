@@ -515,11 +515,14 @@ The views rest on these:
   Liberty of mode shift. The lane's clock-to-output arcs start from an
   ideal edge at its ``core_clk`` pin, the likely cause of 21 ps between flat
   setup and the top's own figure, which was not measured further (record
-  ``lane_lockup_bound``). The lane's hold constraints leave out the 5%
-  derates of its constraints and are timed at an ideal clock slew, so hold
-  into a lane's inputs reads about 12 ps better on the views than flat at FF
-  (record ``lane_view_hold``); judge those paths flat or with that margin.
-  The top's has no AXI arcs (see AXI clock).
+  ``lane_lockup_bound``). ``write_timing_model`` leaves the constraints'
+  derates out of the input checks; the views stage reads each input's worst
+  setup and hold path with and without them and adds the difference to that
+  input's checks (``flow/views_derates.tcl``, record ``lane_view_setup``).
+  The checks are still timed at an ideal clock and data slew at the pins,
+  which at hold on ``rec_ready`` at FF made 3.6 ps (record
+  ``lane_view_hold``); judge paths across a lane's pins flat. The top's
+  Liberty has no AXI arcs (see AXI clock).
 * The SRAMs' views, which are typical only, so the top's Liberty and every
   top timing figure here are estimates. The SRAMs have no layout, and the
   top's GDS holds them empty.

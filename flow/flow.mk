@@ -157,7 +157,7 @@ $(VIEWS_DIR)/$(design_top).lef: $(LEVEL_DIR)/stamps/views_lef.hash
 	@mkdir -p $(@D)
 	$(call run_stage,views_lef,env $(FLOW_ENV) $(OPENROAD) flow/views_lef.tcl)
 $(LEVEL_DIR)/stamps/views_lib_%.hash: $(LEVEL_DIR)/final.odb $(VIEWS_DIR)/$(LEVEL).model.sdc flow/views_lib.tcl \
-		flow/open_corner.tcl flow/platform.tcl flow/$(LEVEL).tcl flow/$(LEVEL)_finish.tcl FORCE
+		flow/views_derates.tcl flow/open_corner.tcl flow/platform.tcl flow/$(LEVEL).tcl flow/$(LEVEL)_finish.tcl FORCE
 	$(hash_inputs)
 $(VIEWS_DIR)/$(design_top)_%_nldm.lib: $(LEVEL_DIR)/stamps/views_lib_%.hash
 	$(call run_stage,views_lib_$*,env $(FLOW_ENV) CORNER=$* $(OPENROAD) flow/views_lib.tcl)

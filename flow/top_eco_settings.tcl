@@ -49,19 +49,13 @@ switch -- $eco_round {
 # leaves more room for such differences, and lists 5 endpoints on that round's database where 2 ps lists one.
 set eco_hold_select_ps 4
 set eco_hold_target_ps 10
-# A hold path that starts or ends at a lane's pin is judged on the lane's view, whose hold constraints are scalars
-# and whose clock-to-output figures come from the lane's own session; flat, the same path can read less. On the
-# fifth pass's second round at FF, across lane 3's record interface, rec_data[15] into the lane slice's out_data
-# read +6.25 ps on the views and -0.85 ps flat, and the slice's in_ready into the lane's rec_ready +10.37 ps and
-# -1.40 ps. Such a path is taken as eco_hold_lane_margin_ps worse than the views read it, and with the target's
-# 10 ps a path that the views read up to the margin above the flat timing still meets hold flat. The margin was
-# 8 ps until the third round of that pass, whose flat hold at FF missed by 1.44 ps on lane 1's rec_valid through
-# the rec_ready pin, where the top on the views read +10.58 ps: 12.0 ps apart. The margin is now 14 ps, the widest
-# gap seen with 2 ps to spare. The gap comes from the lane's views (record lane_view_hold): write_timing_model
-# leaves the lane constraints' derates out of its hold constraints (on rec_ready at FF, 8.0 ps on the lane's
-# 159.8 ps clock path, 5% late, and 1.9 ps on its data path, 5% early) and times them at an ideal slew on the
-# lane's clock pin (3.6 ps at the 60 ps that the top gives lane 1 at FF); the path's own input slew gives 1.4 ps
-# back flat.
+# A hold path that starts or ends at a lane's pin is judged on the lane's view, whose input checks are scalars timed
+# at an ideal slew on the lane's clock and data pins, and whose clock-to-output arcs start from an ideal clock edge;
+# flat, the same path can read less. The views carry the lane constraints' derates in their input checks
+# (flow/views_derates.tcl). Such a path is taken as eco_hold_lane_margin_ps worse than the views read it, so that
+# with the target's 10 ps a path that the views read up to the margin above the flat timing still meets hold flat.
+# 14 ps is the widest gap seen on views without the derates (12.0 ps at FF on lane 1's rec_ready, of which 9.9 ps
+# were the derates and 3.6 ps the clock pin's slew; record lane_view_hold) with 2 ps to spare.
 set eco_lane_macro spy_lane
 set eco_hold_lane_margin_ps 14
 # Each hold cell is the RVT two-drive buffer. Its Liberty delay at light load (1.4 to 5.8 fF, 5 to 20 ps input
