@@ -12,7 +12,9 @@
 # path whose pin and clock have no check arc, stops the stage.
 #
 # In:  lib_file, the Liberty that write_timing_model has just written, with the design, its constraints and
-#      parasitics still loaded.
+#      parasitics still loaded. The input delays must be set against the clock's edge (flow/flow.mk writes the
+#      model constraints so): against a register's clock pin, the difference would take in that register's derated
+#      latency, which is not part of the paths into the block.
 # Out: lib_file rewritten; derates_report, a table of every correction.
 
 # Paths from one input and transition, worst first, up to this many endpoints; the first that ends inside the block
