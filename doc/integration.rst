@@ -512,17 +512,15 @@ The views rest on these:
   the same clock figures at SS to 0.1 ps (record ``own_checks``).
 * Liberty written by ``write_timing_model`` from the functional constraints
   without their driving cells, one corner a session. Neither level has a
-  Liberty of mode shift. The lane's clock-to-output arcs start from an
-  ideal edge at its ``core_clk`` pin, the likely cause of 21 ps between flat
-  setup and the top's own figure, which was not measured further (record
-  ``lane_lockup_bound``). ``write_timing_model`` leaves the constraints'
-  derates out of the input checks; the views stage reads each input's worst
-  setup and hold path with and without them and adds the difference to that
-  input's checks (``flow/views_derates.tcl``, record ``lane_view_setup``).
-  The checks are still timed at an ideal clock and data slew at the pins,
-  which at hold on ``rec_ready`` at FF made 3.6 ps (record
-  ``lane_view_hold``); judge paths across a lane's pins flat. The top's
-  Liberty has no AXI arcs (see AXI clock).
+  Liberty of mode shift. The lane's views are written with 60 ps of slew on
+  its clock ports, the bar of sign-off's clocks check at TT, and the views
+  stage adds to each input's setup and hold checks the difference that the
+  constraints' derates make to its worst path into the lane, which
+  ``write_timing_model`` leaves out (``flow/views_derates.tcl``, record
+  ``lane_view_setup``). The input checks are timed at an ideal data slew;
+  judge paths across a lane's pins flat. The top's Liberty has no AXI arcs
+  (see AXI clock), and is written without the derates in its checks and
+  from an ideal clock edge.
 * The SRAMs' views, which are typical only, so the top's Liberty and every
   top timing figure here are estimates. The SRAMs have no layout, and the
   top's GDS holds them empty.

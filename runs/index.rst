@@ -315,6 +315,24 @@ views, so they are estimates.
      - 0
      - 0
      - 5,304
+   * - ``lane_view_setup``
+     - lane
+     - derates and clock slew in the views' input checks (scratch sessions and the views stage of the seventh pass)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - ``top_pass7``
+     - both
+     - both levels from an empty build folder on views with the derates; lane to GDS and views, top under way
+     - +10.6 (lane)
+     - 0
+     - +9.6 (lane)
+     - –
+     - –
+     - –
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,

@@ -15,49 +15,22 @@ the effect of the clock slew, and describes the change to the views stage.
 What was run
 ------------
 
-Scratch sessions at SS on the lane's global-route database of the top's
-seventh pass build (``build/spy_lane/grouted.odb``, flow of ``bbad30c``,
-placement-and-route estimate of the wires), with the lane's model
-constraints (the functional constraints without driving cells, as the
-views stage reads them), six threads:
-
-* ``write_timing_model`` as the views stage ran it, then
-  ``flow/views_derates.tcl``: for every input, capturing clock, check and
-  transition, the worst slack of the paths from the input into the lane
-  with the derates and without them;
-* ``write_timing_model`` again with 70 ps of input slew on ``core_clk`` and
-  ``lnk_clk``, compared arc by arc with the first view.
+* Scratch sessions at SS on the lane's global-route database of the top's
+  seventh pass build (``build/spy_lane/grouted.odb``, flow of ``bbad30c``,
+  global-route estimate of the wires), with the lane's model constraints,
+  six threads: ``write_timing_model`` with no slew on the clock ports and
+  again with 70 ps on ``core_clk`` and ``lnk_clk``, compared arc by arc.
+* A scratch test on a four-flop netlist: the written Liberty is the same
+  whatever the input and output delays are, with or without a reference
+  pin, so the writer reads none of them.
+* The views stage of the seventh pass at SS, TT and FF on the lane's final
+  database (``make views-lane`` at ``5bd0c01``), which writes each
+  correction to ``build/spy_lane/reports/views_derates_CORNER.txt``.
 
 Figures
 -------
 
-Derates (the difference that they make to each input's worst path, SS):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Checks
-     - Mean (ps)
-     - Largest (ps)
-     - Where
-   * - setup
-     - 1,356
-     - 23.3
-     - 44.1
-     - ``rec_ready`` (rise), then ``cfg_run`` 36.2, ``ispy_rdata[62]`` 33.9
-   * - hold
-     - 1,348
-     - 23.3
-     - 33.6
-     - ``ispy_rdata[62]`` (fall)
-
-So at SS the views read every path into a lane 23 ps better than flat timing
-on average, and up to 44 ps on ``rec_ready``: the 5% early derate on the
-lane's clock path (about 300 ps to its registers at SS) and the 5% late
-derate on the path from the pin.
-
-Clock slew (70 ps against none, SS, first view against the second):
+Clock slew (70 ps against none, SS, global-route database):
 
 .. list-table::
    :header-rows: 1
@@ -82,30 +55,64 @@ With no slew on the clock port the lane's outputs launch early (optimistic
 at setup into the top), its inputs' hold checks read low (optimistic), and
 its inputs' setup checks read high (pessimistic).
 
+Derates, on the final views (the difference that they make to each input's
+worst path into the lane, with the clock ports at 60 ps), 1,356 setup and
+1,348 hold checks at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup mean / largest (ps)
+     - Hold mean / largest (ps)
+   * - SS
+     - 12.1 / 32.64 (``rec_ready``, rise)
+     - 12.8 / 21.93 (``ispy_rdata[62]``, fall)
+   * - TT
+     - 9.4 / 24.51 (``rec_ready``)
+     - 9.8 / 17.13 (``ispy_rdata[62]``)
+   * - FF
+     - 7.9 / 20.00 (``rec_ready``)
+     - 8.3 / 14.31 (``ispy_rdata[62]``)
+
+At FF the hold correction on ``rec_ready`` is 10.75 ps (rise) and 11.62 ps
+(fall), against the 9.9 ps that ``lane_view_hold`` traced on one path of the
+fifth pass's lane with no clock slew. At SS the views read every path into a
+lane 12 ps better than the lane's own derated timing on average, and up to
+33 ps on ``rec_ready``, whose paths into the lane are long.
+
+The first run of the step on the seventh pass timed each input against the
+lane constraints' budgets, which ``at_mean_arrival`` sets against a
+register's clock pin, and so counted that register's derated latency as
+well (SS setup mean 23.2 ps, largest 44.2 ps). The model constraints now set
+the budgets against the clock's edge; the top's build started after that.
+
 The change
 ----------
 
 The views stage (``flow/views_lib.tcl``) now
 
+* reads model constraints whose port budgets are set against the clock's
+  edge, without driving cells (``flow/flow.mk``);
 * gives the clock ports 60 ps of slew at every corner, the bar of
-  sign-off's clocks check on a clock pin at TT, and
+  sign-off's clocks check on a clock pin at TT; and
 * after ``write_timing_model``, adds to each input's setup and hold checks,
   per capturing clock and transition, the slack that the derates take from
-  its worst path into the lane (``flow/views_derates.tcl``), and writes the
-  corrections to ``build/spy_lane/reports/views_derates_CORNER.txt``.
+  its worst path into the lane (``flow/views_derates.tcl``).
 
-With both, on the same scratch database: 2,704 checks corrected, the largest
-44.5 ps at setup and 34.0 ps at hold. The delay arcs are left as written: the
-top derates them with its own constraints, as flat timing derates the same
-cells.
+The delay arcs are left as written: the top derates them with its own
+constraints, as flat timing derates the same cells.
 
 Not done
 --------
 
-* The figures above are from the global-route database, not the final one;
-  the views of the seventh pass's final database are in ``top_pass7``.
+* The clock-slew figures are from the global-route database, not the final
+  one.
 * The input checks are still timed at an ideal data slew: a slow net into a
   lane pin makes the path later flat than on the views at setup.
 * 60 ps is a bar, not the top's figure: the top's trunk gave lane 1 60.4 ps
   at FF on its fifth pass, and the slew at SS is likely higher.
+* The correction is the difference of the worst paths, not of each path: a
+  check whose worst path changes with the derates gets at most the largest
+  difference of its paths.
 * The top's own Liberty (hand-off) is written without either change.

@@ -24,5 +24,29 @@ is unchanged apart from the views stage of the lane.
 Lane
 ----
 
-``make finish LEVEL=spy_lane`` at eight threads, from an empty folder,
-started 22:23 UTC on 2026-12-31.
+``make finish LEVEL=spy_lane`` at eight threads, from an empty folder, at
+``bbad30c`` to the routed database and ``d08dac9`` from the views on (the
+views stage is the only flow file that changed): 22:23 to 01:19 UTC, 10,252 s
+of stage time, 6,787 s of it the detailed route, which shared the machine
+with a bench and mutant run of the top, two scratch view sessions and a CI
+rehearsal (the same route took 2,644 s alone in ``lane_pass7``). Every
+figure of ``lane_pass7`` came out again: setup +28.7 ps at global route,
+16,295 router violations after the first iteration and none after the
+eighth, the same ECO lines (3 swaps, 858 and 7,823 cells, 3,438 port cells
+of which 2,201 stay LVT), setup +10.6 ps at SS and hold +9.6 ps at FF in
+both modes.
+
+The views stage ran a second time at ``5bd0c01``, with the port budgets of
+the model constraints set against the clock's edge (``lane_view_setup``),
+before the top's build began: setup corrections 12.1 / 9.4 / 7.9 ps on
+average at SS / TT / FF, largest 32.64 ps on ``rec_ready`` at SS; hold 12.8 /
+9.8 / 8.3 ps, largest 21.93 ps on ``ispy_rdata[62]``.
+
+Top
+---
+
+``make top-route`` and the post-route rounds at the flow's threads (eight
+to placement, twelve from the stitch on), at ``5bd0c01``, started 01:34 UTC
+on 2027-01-01 beside the lane's sign-off (``make signoff-lane
+SIGNOFF_JOBS=3``, started 01:19). A first start at 01:19 on the views with
+the over-counted corrections was stopped in the floor plan.
