@@ -42,6 +42,12 @@ before the top's build began: setup corrections 12.1 / 9.4 / 7.9 ps on
 average at SS / TT / FF, largest 32.64 ps on ``rec_ready`` at SS; hold 12.8 /
 9.8 / 8.3 ps, largest 21.93 ps on ``ispy_rdata[62]``.
 
+``make signoff-lane SIGNOFF_JOBS=3`` (``signoff run --record``) at
+``d08dac9``, from 01:19 UTC beside the top's first stages: 5,084 s,
+**SIGNOFF PASS**, 27 checks passed. Its 14 figures equal those of
+``lane_pass7``, so ``runs/signoff.csv`` is unchanged. The lane's sign-off
+reads its layout, not its views, so the views' change does not reach it.
+
 Top
 ---
 
@@ -50,3 +56,56 @@ to placement, twelve from the stitch on), at ``5bd0c01``, started 01:34 UTC
 on 2027-01-01 beside the lane's sign-off (``make signoff-lane
 SIGNOFF_JOBS=3``, started 01:19). A first start at 01:19 on the views with
 the over-counted corrections was stopped in the floor plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Cells
+     - Setup SS WNS (ps)
+     - Hold (ps)
+     - core_clk insertion / skew SS (ps)
+   * - synthesis
+     - 37
+     - –
+     - –
+     - –
+     - –
+   * - global and detailed placement
+     - 824 and 426
+     - –
+     - +31.3 and +30.2 (ideal clocks)
+     - –
+     - –
+   * - stitched chains
+     - 410
+     - 40,311
+     - -142.0 (ideal clocks, chains in: an unbuffered scan link of 1,956 ps slew)
+     - –
+     - –
+   * - clock tree and repair
+     - 1,076 and 399
+     - 44,509
+     - +28.9
+     - +9.1 SS, +11.6 FF
+     - 702.9 / 373.0
+   * - shift hold
+     - 519
+     - 44,513
+     - –
+     - +25.3 SS, +12.0 FF (shift)
+     - –
+
+Against the sixth pass the tree stage came out 69.8 ps later and 65.8 ps
+wider at SS (633.1 / 307.2 ps there). The lanes' insertion that the tree
+stage reads from the view is now 220.3 ps, with the clock ports at 60 ps.
+The release build, on views without either change, read 699.9 ps in the
+flow's clock report, so the top's tree moves by this much between builds;
+the cause in this build was not traced.
+
+Global route (started about 02:50 UTC) ended with no overflow (14.92% of
+the resources used, M3 18.99% at most); its slew repair inserted 1,631
+buffers on 893 nets, and its timing repair started from 1,538 endpoints
+under the margin at SS, worst -338.7 ps at ``mem_rdata[1]``. The stage was
+still running at 04:00 UTC, over 70 minutes in (2,422 s in the sixth pass).
