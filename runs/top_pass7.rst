@@ -108,4 +108,4 @@ Global route (started about 02:50 UTC) ended with no overflow (14.92% of
 the resources used, M3 18.99% at most); its slew repair inserted 1,631
 buffers on 893 nets, and its timing repair started from 1,538 endpoints
 under the margin at SS, worst -338.7 ps at ``mem_rdata[1]``. The stage was
-still running at 04:00 UTC, over 70 minutes in (2,422 s in the sixth pass).
+still running at 03:54 UTC, over 70 minutes in (2,422 s in the sixth pass).

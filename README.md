@@ -101,7 +101,11 @@ a row names another record.
   pins 14 ps worse than the views read them.
 * **Top.** The sixth pass is recorded in `runs/top_pass6.rst`; its build
   folder was lost before its flat setup path was read. The seventh pass
-  (`runs/top_pass7.rst`) is the same flow on the views with the derates.
+  (`runs/top_pass7.rst`) is the same flow on the views with the derates,
+  built from an empty folder at `5bd0c01`: its lane is built and signed off
+  again with unchanged figures, and its top had reached global route (setup
+  +28.9 ps at SS after the tree) when this was written. Its post-route
+  rounds, finish, sign-off and own checks have not run.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
   registers that stand off their clock's mean again, give far clock sinks a
