@@ -104,8 +104,15 @@ The release build, on views without either change, read 699.9 ps in the
 flow's clock report, so the top's tree moves by this much between builds;
 the cause in this build was not traced.
 
-Global route (started about 02:50 UTC) ended with no overflow (14.92% of
-the resources used, M3 18.99% at most); its slew repair inserted 1,631
-buffers on 893 nets, and its timing repair started from 1,538 endpoints
-under the margin at SS, worst -338.7 ps at ``mem_rdata[1]``. The stage was
-still running at 03:54 UTC, over 70 minutes in (2,422 s in the sixth pass).
+Global route: 5,880 s (2,422 s in the sixth pass), no overflow (14.92% of
+the resources used, M3 18.99% at most), 60 wide nets split with 237 buffers.
+Its slew repair inserted 1,631 buffers on 893 nets; its timing repair took
+setup at SS from -338.7 ps on 1,538 endpoints to -92.1 ps on 339 (worst
+``u_ispy7.wdata_q[22]``, an AXI write into input spy 7, the class that the
+first post-route round's swaps and setup drivers mend), and hold to +12.2 ps.
+On the stage's own report: setup -72.0 ps at SS (sixth pass -161.9 ps),
+hold -57.6 ps at SS (-2.8 ps), core_clk insertion 846.7 ps and skew
+485.2 ps at SS (667.7 / 315.4 ps), axi_clk 1,095.4 / 303.9 ps. The clock
+figures on the global routes are much later and wider than the sixth
+pass's; the cause was not traced in this session. The detailed route
+started at about 04:20 UTC.

@@ -103,8 +103,9 @@ a row names another record.
   folder was lost before its flat setup path was read. The seventh pass
   (`runs/top_pass7.rst`) is the same flow on the views with the derates,
   built from an empty folder at `5bd0c01`: its lane is built and signed off
-  again with unchanged figures, and its top had reached global route (setup
-  +28.9 ps at SS after the tree) when this was written. Its post-route
+  again with unchanged figures, and its top had reached detailed route
+  (setup -72.0 ps at SS at global route, no overflow) when this was
+  written. Its post-route
   rounds, finish, sign-off and own checks have not run.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
@@ -195,9 +196,8 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,162 s in a clean clone with an empty HOME at commit `5f63d49`,
-at the lowest priority beside the top's post-route round on twelve threads;
-1,614 s at `098bbb5` beside the top's detailed route).
+a time (1,598 s in a clean clone with an empty HOME at commit `c0f9e47`,
+at the lowest priority beside the top's global route).
 
 ## Layout
 
