@@ -2635,6 +2635,56 @@ module castres_spy_tb;
     cycles(64);
   endtask
 
+  // The banks open 64 cycles after DISARMED begins, once drained is 1. start is a core edge at or before that
+  // begin: the disarm write's address handshake or the last edge in a core reset. Ownership is judged about 4 cycles
+  // after a handshake, so an access at DISARMED + 62 may already be answered OKAY, and every access up to
+  // start + BANK_SURE must be refused even with drained shown. The run fails if drained came too late to try one.
+  localparam int BANK_SURE = 56;
+  localparam int BANK_LATE = 120;
+
+  task automatic bank_reach(string what, int unsigned start);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit drained_seen;
+    int since;
+    int early;
+    drained_seen = 0;
+    early = 0;
+    forever begin
+      if (!drained_seen) begin
+        reg_read(REG_STATE, data);
+        if (data[1:0] != DISARMED)
+          fail($sformatf("%s: STATE reads %08h", what, data));
+        drained_seen = data[2];
+        if (debug)
+          $display("%0.3f %s: STATE %08h at start + %0d", $realtime, what, data, int'(address_accepted - start));
+        if (!drained_seen && int'(address_accepted - start) > BANK_LATE)
+          fail($sformatf("%s: drained still 0 %0d core cycles after the disarm or core reset", what,
+                         int'(address_accepted - start)));
+        continue;
+      end
+      axi_read(bank_address(0, 0), data, response);
+      since = int'(address_accepted - start);
+      if (debug)
+        $display("%0.3f %s: bank read %0d at start + %0d, drained seen %0d", $realtime, what, response, since,
+                 drained_seen);
+      if (response == OKAY) begin
+        if (since <= BANK_SURE)
+          fail($sformatf("%s: bank read answered OKAY with its address handshake %0d core cycles after %s", what,
+                         since, "the disarm or core reset, before DISARMED has lasted 64"));
+        break;
+      end
+      if (response != SLVERR || data != 0)
+        fail($sformatf("%s: refused bank read answered %0d with %08h", what, response, data));
+      if (since <= BANK_SURE)
+        early++;
+      if (since > BANK_LATE)
+        fail($sformatf("%s: bank still refused %0d core cycles after the disarm or core reset", what, since));
+    end
+    if (early == 0)
+      fail($sformatf("%s: drained rose too late for a bank access within %0d cycles", what, BANK_SURE));
+  endtask
+
   // Writes stream at one input spy dword while tc_arm lands at each offset, so one write is in flight as the spies
   // are taken. Only writes answered OKAY may change the dword.
   task automatic arm_during_writes();
@@ -2801,6 +2851,14 @@ module castres_spy_tb;
     check_probes(1, 1, "refused writes");
     expect_reg(input_spy_address(0, 12, 2, 1, 0), 32'hFFFF_FFFF, {8'd0, 8'd0, 16'hA5C3}, "refused write");
     expect_reg(output_spy_address(6, 40, 1), 32'hFFFF_FFFF, {8'd6, 8'd1, 16'h5A3C}, "refused write");
+
+    // the banks' 64 cycles after a disarm from ARMED, with no record on its way
+    arm_and_sync();
+    expect_state(ARMED, "armed before the banks' 64 cycles");
+    quiesce();
+    disarm();
+    bank_reach("disarm from ARMED", address_accepted);
+    resume();
     freeze();
     pulse_crossing_zero();
     expect_state(DISARMED, "freeze and crossing zero ignored when disarmed");
@@ -3983,6 +4041,7 @@ module castres_spy_tb;
   task automatic test_lane_reset();
     logic [31:0] data;
     logic [1:0] response;
+    int unsigned start;
     int refused;
     bring_up(10'd3, 1);
 
@@ -4016,6 +4075,17 @@ module castres_spy_tb;
     quiesce();
     disarm();
     check_records();
+
+    // a core reset while disarmed starts the banks' 64 cycles again
+    resume();
+    wait_drained();
+    cycles(REACH_CYCLES);
+    expect_access(bank_address(0, 0), 0, OKAY, "bank before a core reset while disarmed");
+    core_reset_begin();
+    cycles(16);
+    start = core_cycle;
+    core_reset_end();
+    bank_reach("core reset while disarmed", start);
 
     // core reset in each cycle of a memory read
     wait_drained();
