@@ -197,7 +197,7 @@ through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
 a time (1,397 s in a clean clone with an empty HOME at commit `288cb9d`,
-at the lowest priority beside the top's global route).
+at the lowest priority on an otherwise idle machine).
 
 ## Layout
 
