@@ -30,10 +30,11 @@ The block is **not signed off on the repaired lane**.
 * The top's sixth pass, on the seventh pass's views, reached GDS with the
   flow's timing met at every corner and mode and every scan chain flushing,
   but the project's flat timing check misses setup by 10.7 ps at SS, and it
-  was not signed off (`runs/top_pass6.rst`). The lanes' views read the
-  inputs' checks without the lane constraints' derates; they now carry them
-  (`runs/lane_view_setup.rst`), and the top is being built again on those
-  views (`runs/top_pass7.rst`).
+  was not signed off (`runs/top_pass6.rst`). Its build folder is lost. The
+  lanes' views now carry the lane constraints' derates in their input checks
+  (`runs/lane_view_setup.rst`). The seventh pass on those views stopped at
+  the start of detailed route and its build folder is lost too
+  (`runs/top_pass7.rst`). No top database on the repaired lane exists.
 
 Release 1.0 is not made.
 
@@ -101,12 +102,12 @@ a row names another record.
   pins 14 ps worse than the views read them.
 * **Top.** The sixth pass is recorded in `runs/top_pass6.rst`; its build
   folder was lost before its flat setup path was read. The seventh pass
-  (`runs/top_pass7.rst`) is the same flow on the views with the derates,
-  built from an empty folder at `5bd0c01`: its lane is built and signed off
-  again with unchanged figures, and its top had reached detailed route
-  (setup -72.0 ps at SS at global route, no overflow) when this was
-  written. Its post-route
-  rounds, finish, sign-off and own checks have not run.
+  (`runs/top_pass7.rst`, the same flow on the views with the derates, built
+  at `5bd0c01`) reached global route with setup at -72.0 ps at SS and no
+  overflow, and its `core_clk` tree read 846.7 ps of insertion and 485.2 ps
+  of skew at SS on the global routes; none of it was traced, and its build
+  folder was lost before detailed route ended. Neither pass has a sign-off
+  run.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
   registers that stand off their clock's mean again, give far clock sinks a
