@@ -161,6 +161,83 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_clock_nets
 
+# LONG LEAF NETS
+# The global router keeps a clock net on the clock layers (M4 to M7) only while no register clock pin hangs on it;
+# a net with one is routed on the signal layers, mostly M2 and M3, whose resistance is about twice M5's, on which
+# this stage estimates every clock wire. On the eighth pass's tree the readback's repeater drove five registers and,
+# over 145 um, the nested gate _53867_: from the repeater to the gate's output read 85 ps on placement parasitics and
+# 257 ps on a global route, with 299 um of that net's guides on M2 and M3, and the latest of the nested gate's
+# registers came 486 ps after the registers' mean there. 75 clock nets with register pins spanned more than 40 um.
+# Each clock net whose pins span more than clock_leaf_span_um and which clocks a register gets its registers taken
+# off, in squares of clock_leaf_cluster_um, each square behind a leaf buffer at its registers' centre, so that the
+# long wire has no register pin and stays on the clock layers. On a global route of that pass's tree this took the
+# latest register from 1,077 to 954 ps (record top_pass8).
+proc is_register_clock {iterm} {
+    return [regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]
+}
+proc split_long_leaf_nets {tag} {
+    global block clock_leaf_span_um clock_leaf_cluster_um clock_leaf_buffer
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set nets 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+        set registers {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+            if {![$iterm isOutputSignal] && [is_register_clock $iterm]} { lappend registers $iterm }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $registers] == 0} continue
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span <= $clock_leaf_span_um} continue
+        set squares [dict create]
+        set side [expr {round($clock_leaf_cluster_um * $dbu)}]
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend squares "[expr {$x / $side}],[expr {$y / $side}]" $iterm
+        }
+        foreach key [lsort [dict keys $squares]] {
+            set members [dict get $squares $key]
+            set sx 0
+            set sy 0
+            foreach iterm $members {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            set name clkbuf_leaf_split_${tag}_$buffers
+            set buffer [odb::dbInst_create $block $master $name]
+            set leaf_net [odb::dbNet_create $block ${name}_net]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $leaf_net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr buffers
+        }
+        incr nets
+    }
+    global_connect
+    return [format "long_leaf_nets_%-4s %d nets over %.0f um split with %d leaf buffers" $tag $nets $clock_leaf_span_um $buffers]
+}
+set split_lines [list [split_long_leaf_nets tree]]
+estimate_parasitics -placement
+
 # LANE BRANCH
 # The branch starts at the port with a chain of buffers, one more for each step that the lanes' registers stand
 # ahead of the top's, so that both meet at the mean. The lanes' insertion is the mean of their views' earliest and
@@ -362,7 +439,12 @@ foreach entry [lsort -real -index 1 $gates] {
     lassign [$gate getLocation] gate_x gate_y
     set best NULL
     set best_cost 1e9
-    # The root net itself is a candidate where a clock gate drives it.
+    # The root net itself is a candidate where a clock gate drives it, up to late_gate_root_max_um away: a nested
+    # gate fed from its outer gate's output skips the outer gate's tree. The split of long leaf nets above keeps
+    # registers off such a feed, so that it stays on the clock layers. On the eighth pass's tree the readback's
+    # nested gate _53867_, 191 ps late with no earlier buffer within late_gate_max_um, was fed so from 124 um: its
+    # group came from +180 to +137 ps on placement parasitics, and the latest register from 954 to 906 ps on a
+    # global route (record top_pass8).
     set root_net [$block findNet $root]
     foreach iterm [$root_net getITerms] {
         if {![$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
@@ -370,7 +452,7 @@ foreach entry [lsort -real -index 1 $gates] {
         set arrival [get_property [get_pins [[$iterm getInst] getName]/GCLK] arrival_max_rise]
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-        if {$distance > $late_gate_max_um} continue
+        if {$distance > $late_gate_root_max_um} continue
         set best [$iterm getInst]
         set best_cost [expr {abs($target - $arrival) + $late_gate_ps_per_um * $distance}]
         set best_distance $distance
@@ -421,6 +503,9 @@ if {[llength $late_lines]} {
     repair_clock_nets
     estimate_parasitics -placement
 }
+# Late-gate moves and the repair's repeaters may have made new long nets with registers on them.
+lappend split_lines [split_long_leaf_nets moves]
+estimate_parasitics -placement
 # The branch's nets are then kept from every later repair, so that its two halves stay alike (repair_clock_nets
 # stops on a net so marked, RSZ-3006, so the mark comes after it).
 foreach net [$block getNets] {
@@ -565,7 +650,7 @@ report_finish cts_tree [list \
     "divider_feed       port net ($removed_buffers buffers left without load removed)" \
     [format "axi_spread         %.1f to %.1f ps" [min_arrival $axi_pins] [max_arrival $axi_pins]] \
     [format "axi_arrival        %.1f ps (mean)" $axi_arrival] \
-    {*}[lmap line $sync_moves {string cat "sync_moved         " $line}] {*}$late_lines {*}$group_lines]
+    {*}[lmap line $sync_moves {string cat "sync_moved         " $line}] {*}$split_lines {*}$late_lines {*}$group_lines]
 
 # REPAIR
 # The divider gate is marked again after the electrical repair, which may buffer its enable.

@@ -19,6 +19,8 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_gate_tree_cell ICGx3_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_ndr root_only
+set clock_leaf_span_um 40 ;# a clock net with registers on it spans no more (flow/top_cts.tcl, LONG LEAF NETS)
+set clock_leaf_cluster_um 20 ;# side of the squares its registers are grouped in behind leaf buffers
 set lane_branch_offset_um 3.0 ;# east of the lanes' clock pins, in the spine
 # Without the builder's latency balancing, the lane branch of BUFx8 pairs and BUFx12 groups reached the lanes'
 # registers 60 ps after the top's (trial on the second pass's placement, 648 against 588 ps at SS): one size up.
@@ -30,6 +32,7 @@ set lane_delay_limit 30
 set divider_gate_instance u_axi_clock.u_gate.u_icg
 set late_gate_ps_per_um 0.5 ;# wire charged when a late gate is fed from a farther buffer
 set late_gate_max_um 40 ;# farthest feed for a late gate (fifth pass: moves of 100 um and more made groups later)
+set late_gate_root_max_um 150 ;# farthest feed from the gate's own outer gate (flow/top_cts.tcl, LATE GATED BRANCHES)
 # Each reset synchronizer chain in order, its reset register last.
 set reset_sync_groups {
     {u_core_reset_sync.* core_rst_n_sync$* core_rst$*}
