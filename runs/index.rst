@@ -326,10 +326,19 @@ views, so they are estimates.
      - –
    * - ``top_pass7``
      - both
-     - both levels from an empty build folder on views with the derates; lane to GDS and views, top under way
+     - both levels from an empty build folder on views with the derates; lane to GDS, views and sign-off, top to global route (setup -72.0 at SS, no overflow); stopped in detailed route, build folder lost
      - +10.6 (lane)
      - 0
      - +9.6 (lane)
+     - –
+     - –
+     - –
+   * - ``top_pass8``
+     - both
+     - the seventh pass built again: lane to GDS, views and sign-off (SIGNOFF PASS), top to the tree with equal figures; the tree's spread read on placement parasitics and global routes; the long leaf nets split
+     - +10.6 (lane), +28.9 (top tree)
+     - 0
+     - +9.6 (lane), +11.6 (top tree)
      - –
      - –
      - –
@@ -372,3 +381,8 @@ paths out of the leakage recovery, is in "Seventh pass of the lane: die area
 and port paths".
 The top built on that lane, with the setup drivers of its post-route patch,
 is in "Sixth pass of the top: on the repaired lane".
+The same flow on the lane views with the derates is in "Seventh pass of the
+top: on lane views with the derates in their checks", and that pass built
+again, with where its tree's insertion and skew come from and the long
+clock nets that the global router takes off the clock layers, in "Eighth
+pass of the top: the seventh pass built again, and its tree read".
