@@ -29,6 +29,12 @@ the largest figures of ``top_pass7``.
 to 14:44 UTC beside the top's first stages: **SIGNOFF PASS**, 27 checks
 passed. Its 14 figures equal those of ``lane_pass7``, so
 ``runs/signoff.csv`` is unchanged.
+``make -k own-checks-lane LANE_OUT=build/signoff/spy_lane`` on that run
+(15:46 to 16:12 UTC): every check passes with the figures of
+``lane_pass7``: lnk_clk insertion 232.8 ps at SS, skew 63.0 ps core_clk
+and 50.3 ps lnk_clk at SS, hold-repair area 2.04%, SLVT share 4.55%, IR
+drop 0.277% VDD and 0.286% VSS, 288 shift crossings at every corner, idle
+power 14.8 / 9.2 / 9.0% at SS / TT / FF.
 
 Top to the tree
 ---------------
@@ -249,9 +255,13 @@ still miss the specification's 595 ps and 100 ps, and whether they stay
 within the signed-off top's flat figures (627.5 ps and 262.2 ps at SS) is
 known only after routing.
 
-Both changes are on main from ``37e1294``. The stitch and tree stages were
-started again from this pass's placement with them at 15:43 UTC; nothing of
-that build had finished when this record was written.
+Both changes are on main from ``37e1294``. ``make top-route-global`` at
+that commit ran the stitch again (its stamp reads the settings file; 338 s,
+40,311 cells as before) and the tree stage (1,150 s): core_clk 647.6 /
+301.2 ps of insertion / skew at SS, as in the trial, axi_clk 923.6 /
+179.4 ps, setup +25.2 ps and hold +9.2 ps at SS after the stage's repair.
+Its hold stages and global route had not finished when this record was
+written.
 
 Not done in this pass
 ---------------------
@@ -261,8 +271,6 @@ Not done in this pass
   sixth pass (flat, at SS) and of the seventh (global route) were not read
   further than the tree above. The block is not signed off on the repaired
   lane.
-* The lane's own checks did not run again on this sign-off run; their
-  figures are those of ``lane_pass7``, whose layout this pass repeats.
 * The readback's registers behind two gates still need about 130 ps of
   earlier clock: from an earlier feed of the readback's gate with its own
   direct registers padded, or from a gate placed by its registers.

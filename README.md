@@ -121,7 +121,8 @@ a row names another record.
   registers, was routed on M2 and M3 and read 257 ps where the tree stage
   estimated 85 ps. With the two tree changes the stage reads 647.6 ps of
   insertion and 301.2 ps of skew at SS (702.9 and 371.5 ps before); nothing
-  after the tree stage has run on them.
+  after the tree stage has run on them, so the top's setup and flat clock
+  figures on the repaired lane are not known past the tree.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
   registers that stand off their clock's mean again, give far clock sinks a
@@ -214,8 +215,9 @@ again under the gated-clock watch (`make test-gates`), the lane flow
 through global placement with the floorplan check, and `signoff run --early`
 on the lane's stitched database and the top's synthesized netlist. CI runs
 `.ci/run`, which installs pytest and calls `make -j 3 test`, three parts at
-a time (1,397 s in a clean clone with an empty HOME at commit `288cb9d`,
-at the lowest priority on an otherwise idle machine).
+a time (1,346 s in a clean clone with an empty HOME at commit `cc8d5e4`,
+at the lowest priority beside the top's tree stage and the lane's own
+checks; 1,397 s at `288cb9d` on an otherwise idle machine).
 
 ## Layout
 
