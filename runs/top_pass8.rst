@@ -263,6 +263,33 @@ that commit ran the stitch again (its stamp reads the settings file; 338 s,
 Its hold stages and global route had not finished when this record was
 written.
 
+Setup on a global route of the new tree
+---------------------------------------
+
+A scratch session read the build's shift-hold database (``hold_shift.odb``
+at ``37e1294``) at SS in mode func, routed globally as above with no wide
+split and no repair. core_clk read 422.2 to 940.8 ps at the registers on the
+timer's report. The worst setup paths:
+
+* -470.6 ps, ``u_core_reset_sync.stage1`` to ``core_rst_n_sync``: both
+  stages stand together where the tree stage moved them (149.7, 377.4 um),
+  but the inverter ``_53834_`` between them, which their QN outputs need,
+  stayed by the port at the die's north-west corner. The path runs about
+  450 um there and back through nine repeaters that the repairs before
+  global route added (1,295 ps of data path). The tree stage moves only the
+  chain's registers. The flow's own global-route stage began its timing
+  repair at -378.7 ps with this endpoint worst, as the seventh pass's began
+  at -338.7 ps.
+* -383.2 ps, lane 2's ``ospy_ce`` (26 loads) into output spy 2's macro,
+  a wide net that the flow's global-route stage splits before routing and
+  this session did not.
+* -381.4 and -376.0 ps, ``op_wdata[31]`` into the write-data stages of
+  input spy 6: launched at 841.3 ps behind the readback's two gates,
+  captured at 504.8 ps after the period, through about 825 ps of buffered
+  wire.
+* In the axi_clk group, -29.1 ps from the north status copies into
+  ``acc_rdata``.
+
 Not done in this pass
 ---------------------
 
