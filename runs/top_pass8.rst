@@ -260,8 +260,45 @@ that commit ran the stitch again (its stamp reads the settings file; 338 s,
 40,311 cells as before) and the tree stage (1,150 s): core_clk 647.6 /
 301.2 ps of insertion / skew at SS, as in the trial, axi_clk 923.6 /
 179.4 ps, setup +25.2 ps and hold +9.2 ps at SS after the stage's repair.
-Its hold stages and global route had not finished when this record was
-written.
+The hold stage at FF (372 s) left hold +11.7 ps at FF and core_clk at
+385.2 / 149.6 ps of insertion / skew at FF (the seventh pass: 492.4 /
+262.0 ps); the shift-mode hold stage (458 s) +20.7 ps at SS and +12.0 ps at
+FF.
+
+The flow's global-route stage (4,463 s, 16:29 to 17:36 UTC) split 62 wide
+nets with 247 buffers and routed with no overflow (15.06% of the
+resources). Its timing repair began at -378.7 ps on 1,209 endpoints, the
+reset chain's path below the worst, and ended at -63.3 ps on 51. On the
+stage's last global route, against the seventh pass's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage, SS
+     - Seventh pass
+     - Eighth pass (``37e1294``)
+   * - setup WNS / TNS (ps)
+     - -72.0 / –
+     - -73.0 / -325.6
+   * - hold WNS / TNS (ps)
+     - -57.6 / –
+     - -47.1 / -77.3
+   * - core_clk insertion / skew (ps)
+     - 846.7 / 485.2
+     - 766.4 / 382.4
+   * - axi_clk insertion / skew (ps)
+     - 1,095.4 / 303.9
+     - 1,061.4 / 209.0
+   * - cells
+     - –
+     - 46,630
+
+The worst setup paths there are ``op_wdata[15]`` into the write-data
+stages of input spies 7 and 6 (-73.0 and -61.8 ps; launched at 708.4 ps
+behind the readback's two gates, captured at 485.4 ps after the period) and
+lane 2's ``ospy_ce`` into output spy 2's macro (-58.4 ps): the classes that
+the post-route rounds' swaps and setup drivers mended on the sixth pass.
+Detailed route did not start in this pass.
 
 Setup on a global route of the new tree
 ---------------------------------------
@@ -293,11 +330,15 @@ timer's report. The worst setup paths:
 Not done in this pass
 ---------------------
 
-* No global route of the flow's own stage, detailed route, post-route round,
-  finish, sign-off or own check of the top ran, so the setup misses of the
-  sixth pass (flat, at SS) and of the seventh (global route) were not read
-  further than the tree above. The block is not signed off on the repaired
-  lane.
+* No detailed route, post-route round, finish, sign-off or own check of
+  the top ran, so the sixth pass's flat setup miss at SS was not read, and
+  the flat clock figures cannot be set against the signed-off 627.5 /
+  262.2 ps at SS. The block is not signed off on the repaired lane.
+* The reset chain's inverter: a change that moves the cells between the
+  chain's stages with them (each stage's D traced back through inverters
+  and buffers) was written and started in a scratch run of the tree stage,
+  but is not on main, so that the global-route database above stays that
+  of the committed flow.
 * The readback's registers behind two gates still need about 130 ps of
   earlier clock: from an earlier feed of the readback's gate with its own
   direct registers padded, or from a gate placed by its registers.

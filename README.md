@@ -120,9 +120,12 @@ a row names another record.
   placement parasitics), and their 145 um feed, which also clocked
   registers, was routed on M2 and M3 and read 257 ps where the tree stage
   estimated 85 ps. With the two tree changes the stage reads 647.6 ps of
-  insertion and 301.2 ps of skew at SS (702.9 and 371.5 ps before); nothing
-  after the tree stage has run on them, so the top's setup and flat clock
-  figures on the repaired lane are not known past the tree.
+  insertion and 301.2 ps of skew at SS (702.9 and 371.5 ps before). The
+  flow's global route on them (`37e1294`) read setup -73.0 ps and hold
+  -47.1 ps at SS with no overflow, core_clk 766.4 / 382.4 ps (846.7 /
+  485.2 ps on the seventh pass). No detailed route has run on them, so the
+  top's routed setup and flat clock figures on the repaired lane are not
+  known.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
   registers that stand off their clock's mean again, give far clock sinks a
