@@ -335,11 +335,11 @@ views, so they are estimates.
      - –
    * - ``top_pass8``
      - both
-     - the seventh pass built again: lane to GDS, views and sign-off (SIGNOFF PASS), top to the tree with equal figures; the tree's spread read on placement parasitics and global routes; the long leaf nets split
-     - +10.6 (lane), +28.9 (top tree)
-     - 0
-     - +9.6 (lane), +11.6 (top tree)
-     - –
+     - the seventh pass built again: lane to GDS, views and sign-off (SIGNOFF PASS), top to the tree with equal figures; the tree's spread read on placement parasitics and global routes; the long leaf nets split and the nested gate fed from its outer gate; top to global route on them
+     - +10.6 (lane), -73.0 (top, global route)
+     - -325.6 (top)
+     - +9.6 (lane), -47.1 at SS (top, global route)
+     - 0 (top)
      - –
      - –
 
