@@ -336,9 +336,13 @@ Not done in this pass
   262.2 ps at SS. The block is not signed off on the repaired lane.
 * The reset chain's inverter: a change that moves the cells between the
   chain's stages with them (each stage's D traced back through inverters
-  and buffers) was written and started in a scratch run of the tree stage,
-  but is not on main, so that the global-route database above stays that
-  of the committed flow.
+  and buffers) was written and run in a scratch run of the tree stage from
+  this pass's stitched database: it moved ``_53834_`` and the placement
+  buffer ``place20673`` with the core chain and ``_53832_`` with the axi_clk
+  chain, and the stage's setup before its repair read -186.5 ps at SS
+  against -1,770.6 ps, with the same core_clk figures (648.3 / 301.2 ps).
+  It is not on main, so that the global-route database above stays that of
+  the committed flow; it was not carried past the tree stage.
 * The readback's registers behind two gates still need about 130 ps of
   earlier clock: from an earlier feed of the readback's gate with its own
   direct registers padded, or from a gate placed by its registers.
