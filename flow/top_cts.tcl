@@ -33,6 +33,31 @@ proc driven_pins {net} {
     }
     return $pins
 }
+# The buffers and inverters between two of a chain's stages move with it: left by the port, they made the
+# stage-to-stage path run there and back (eighth pass: -470.6 ps at SS on a global route).
+proc stage_link_cells {inst members} {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} { return {} }
+    set net [$d getNet]
+    set cells {}
+    for {set step 0} {$step < 8} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        if {[lsearch -exact $members $driver] >= 0} { return $cells }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return {} }
+        lappend cells $driver
+        set next ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        if {$next eq ""} { return {} }
+        set net $next
+    }
+    return {}
+}
 set sync_moves {}
 foreach group $reset_sync_groups {
     set members {}
@@ -40,6 +65,12 @@ foreach group $reset_sync_groups {
         set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
         if {[llength $matched] == 0} { error "no instance matches $pattern" }
         foreach name $matched { lappend members [$block findInst $name] }
+    }
+    set links {}
+    foreach inst $members {
+        foreach cell [stage_link_cells $inst $members] {
+            if {[lsearch -exact $links $cell] < 0} { lappend links $cell }
+        }
     }
     set register [$block findInst [lindex $matched end]]
     set output [$register findITerm QN]
@@ -55,7 +86,7 @@ foreach group $reset_sync_groups {
     }
     set x [expr {round($xs / [llength $pins])}]
     set y [expr {round($ys / [llength $pins])}]
-    foreach inst $members {
+    foreach inst [concat $members $links] {
         lassign [$inst getLocation] old_x old_y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -414,13 +445,114 @@ proc branch_clock {iterm} {
         }
     }
 }
+# The gates other than the divider that clock registers, in the order of their clock pins' arrival, each with its
+# registers' clock pins and its own clock pin.
+proc gated_branches {gates} {
+    global divider_gate_instance
+    set branches {}
+    foreach entry [lsort -real -index 1 $gates] {
+        set gate [lindex $entry 0]
+        if {[$gate getName] eq $divider_gate_instance} continue
+        set pins [branch_pins $gate]
+        if {[llength $pins] == 0} continue
+        lappend branches $gate $pins [$gate findITerm CLK]
+    }
+    return $branches
+}
+# A gate's clock pin goes to a new feed, and back unless that takes its group at least half a step nearer its
+# reference. Returns whether it stayed, and the group's offset from the reference.
+proc move_clock_pin {clock_pin net pins reference late} {
+    global lane_delay_step_ps
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set now [expr {[mean_arrival $pins] - $reference}]
+    if {abs($now) > abs($late) - $lane_delay_step_ps / 2.0} {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+        return [list 0 $now]
+    }
+    return [list 1 $now]
+}
+
+# NESTED GATES
+# A gate nested in another gate stands two gates and two gates' trees below its leaf, and where its registers lie
+# far from the outer gate its clock also crosses that distance after both: on the eighth pass's tree the
+# readback's 51 op_* registers behind _53867_ stood +184 ps after the registers' mean, +127.5 ps after the feed
+# from the outer gate's output below, and set the tree's insertion (record top_pass8). Such a gate gets a copy of
+# its outer gate of its own, beside it, whose enable and test enable are the outer gate's nets, so that the copy
+# passes the same clock edges as the outer gate; the copy is fed from the outer gate's own tree, from the buffer
+# within late_gate_clone_max_um that comes nearest to the arrival that the group lacks. The divider gate is never
+# copied, since axi_clk is declared on it. A copy that does not take the group at least half a step nearer its
+# clock's mean is undone.
 set late_lines {}
-foreach entry [lsort -real -index 1 $gates] {
-    set gate [lindex $entry 0]
-    if {[$gate getName] eq $divider_gate_instance} continue
-    set pins [branch_pins $gate]
-    if {[llength $pins] == 0} continue
-    set clock_pin [$gate findITerm CLK]
+set gate_clones 0
+foreach {gate pins clock_pin} [gated_branches $gates] {
+    set root_net [$block findNet [tree_root $clock_pin]]
+    set outer NULL
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set outer [$iterm getInst] }
+    }
+    if {$outer eq "NULL" || [$outer getName] eq $divider_gate_instance} continue
+    if {[branch_clock $clock_pin] ne "core_clk"} continue
+    set late [expr {[mean_arrival $pins] - $register_arrival}]
+    if {$late < $lane_delay_step_ps} continue
+    set outer_clock [$outer findITerm CLK]
+    set outer_arrival [get_property [get_pins [$outer getName]/CLK] arrival_max_rise]
+    set target [expr {$outer_arrival - $late}]
+    set outer_root [tree_root $outer_clock]
+    lassign [$gate getLocation] gate_x gate_y
+    set best NULL
+    set best_cost 1e9
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+        if {![string match *_$outer_root $name]} continue
+        set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+        if {$arrival eq "" || $arrival >= $outer_arrival} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $late_gate_clone_max_um} continue
+        set cost [expr {abs($target - $arrival) + $late_gate_ps_per_um * $distance}]
+        if {$cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        lappend late_lines [format "gate_clone         %s %.1f ps late, no earlier buffer of %s within %.0f um" \
+            [$gate getName] $late $outer_root $late_gate_clone_max_um]
+        continue
+    }
+    set clone [odb::dbInst_create $block [$outer getMaster] gate_clone_$gate_clones]
+    set clone_net [odb::dbNet_create $block gate_clone_${gate_clones}_net]
+    $clone_net setSigType CLOCK
+    foreach iterm [$outer getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name in {CLK GCLK} || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        [$clone findITerm $pin_name] connect [$iterm getNet]
+    }
+    [$clone findITerm CLK] connect [[$best findITerm Y] getNet]
+    [$clone findITerm GCLK] connect $clone_net
+    $clone setLocation [expr {$gate_x - round(1.0 * $dbu)}] $gate_y
+    $clone setPlacementStatus PLACED
+    lassign [move_clock_pin $clock_pin $clone_net $pins $register_arrival $late] kept now
+    if {!$kept} {
+        odb::dbInst_destroy $clone
+        odb::dbNet_destroy $clone_net
+        lappend late_lines [format "gate_clone         %s %.1f ps late, kept behind %s (copy fed from %s, %.0f um, gave %.1f ps)" \
+            [$gate getName] $late [$outer getName] [$best getName] $best_distance $now]
+        continue
+    }
+    lappend late_lines [format "gate_clone         %s %.1f ps late, behind a copy of %s fed from %s (%.0f um), now %.1f ps" \
+        [$gate getName] $late [$outer getName] [$best getName] $best_distance $now]
+    incr gate_clones
+}
+
+foreach {gate pins clock_pin} [gated_branches $gates] {
     set root [tree_root $clock_pin]
     # A gate behind the divider is judged against the other axi_clk registers, which the divider's own delay
     # brings to the registers' mean below. The search for an earlier feed stays inside the gate's own tree (root),
@@ -484,14 +616,8 @@ foreach entry [lsort -real -index 1 $gates] {
     # 124 um, put its registers 115 ps after the registers' mean on the global routes.
     set old_net [$clock_pin getNet]
     set feed [expr {[string match ICG* [[$best getMaster] getName]] ? [[$best findITerm GCLK] getNet] : [[$best findITerm Y] getNet]}]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    estimate_parasitics -placement
-    set now [expr {[mean_arrival $pins] - $reference}]
-    if {abs($now) > abs($late) - $lane_delay_step_ps / 2.0} {
-        $clock_pin disconnect
-        $clock_pin connect $old_net
-        estimate_parasitics -placement
+    lassign [move_clock_pin $clock_pin $feed $pins $reference $late] kept now
+    if {!$kept} {
         lappend late_lines [format "late_gate          %s %.1f ps late, kept on %s (%s, %.0f um, gave %.1f ps)" \
             [$gate getName] $late [$old_net getName] [$feed getName] $best_distance $now]
         continue
@@ -645,6 +771,7 @@ report_finish cts_tree [list \
     [format "lane_arrival       %.1f ps (mean pin arrival and %.1f ps of insertion)" $lane_arrival $lane_insertion] \
     "lane_delay_buffers $delay_buffers" \
     "gate_delay_buffers $gate_delays" \
+    "gate_clones        $gate_clones" \
     [format "leaf_delay_buffers %d on %d leaves (%.1f ps each)" $leaf_delays $delayed_leaves $buffer_delay_ps] \
     "divider_clones     $divider_clones (merged back)" \
     "divider_feed       port net ($removed_buffers buffers left without load removed)" \

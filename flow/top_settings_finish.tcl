@@ -33,6 +33,7 @@ set divider_gate_instance u_axi_clock.u_gate.u_icg
 set late_gate_ps_per_um 0.5 ;# wire charged when a late gate is fed from a farther buffer
 set late_gate_max_um 40 ;# farthest feed for a late gate (fifth pass: moves of 100 um and more made groups later)
 set late_gate_root_max_um 150 ;# farthest feed from the gate's own outer gate (flow/top_cts.tcl, LATE GATED BRANCHES)
+set late_gate_clone_max_um 80 ;# farthest feed of a nested gate's copy of its outer gate (flow/top_cts.tcl, NESTED GATES)
 # Each reset synchronizer chain in order, its reset register last.
 set reset_sync_groups {
     {u_core_reset_sync.* core_rst_n_sync$* core_rst$*}
