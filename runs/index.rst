@@ -342,6 +342,15 @@ views, so they are estimates.
      - 0 (top)
      - –
      - –
+   * - ``top_pass9``
+     - both
+     - both levels built again from an empty folder (lane SIGNOFF PASS again); the tree stage moves the reset chains' link cells and gives late nested gates copies of their outer gates; top to global route, detailed route started
+     - +10.6 (lane), -48.3 (top, global route)
+     - -214.8 (top)
+     - +9.6 (lane), -21.1 at SS (top, global route)
+     - 0 (top)
+     - –
+     - –
 
 Records: ``align_depth.rst``, ``lane_place.rst``, ``top_place.rst``,
 ``lane_route.rst``, ``lane_signoff.rst``, ``lane_pass2.rst``,

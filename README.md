@@ -34,12 +34,12 @@ The block is **not signed off on the repaired lane**.
   lanes' views now carry the lane constraints' derates in their input checks
   (`runs/lane_view_setup.rst`). The seventh pass on those views stopped at
   the start of detailed route and its build folder is lost too
-  (`runs/top_pass7.rst`). Its flow was built again to the clock tree with
-  the same figures (eighth pass, `runs/top_pass8.rst`): the tree's latest
-  registers sit behind the readback's nested clock gate, and the global
-  router takes long clock nets that carry a register pin off the clock
-  layers. The tree stage now splits such nets and feeds a late nested gate
-  from its outer gate (`37e1294`). No top on the repaired lane has been
+  (`runs/top_pass7.rst`). The ninth pass (`runs/top_pass9.rst`, built at
+  `472b79a`) built both levels again from an empty folder, the lane with
+  unchanged figures and SIGNOFF PASS again; its tree stage moves the reset
+  chains' link cells with them and gives each late nested clock gate a copy
+  of its outer gate. The top reached global route with setup -48.3 ps and
+  hold -21.1 ps at SS and no overflow. No top on the repaired lane has been
   routed in detail since the sixth pass.
 
 Release 1.0 is not made.
@@ -57,7 +57,7 @@ repaired RTL. The top has two columns: the sixth pass, on the seventh pass's
 views, which is not signed off, and the fifth pass with its third post-route
 round, which is signed off and holds the lane before the repair. The runs
 were built from these commits: `lane_pass7` from `8724cd3` (sign-off with the
-bench of `7c61f6f` and the pending list of `fcd66ea`, and again at `34f7e12` and `83d43af`), `top_pass6` from
+bench of `7c61f6f` and the pending list of `fcd66ea`, and again at `34f7e12`, `83d43af` and `472b79a`), `top_pass6` from
 `098bbb5` to detailed route and `5f63d49` from the first post-route round on,
 `top_pass5_round3` from `cc7b96d`, `top_idle_gating` from `8ce247a`,
 `rtl_freeze` from `da3b575`, and `lane_leakage` measured `lane_pass5` and
@@ -113,19 +113,17 @@ a row names another record.
   overflow, and its `core_clk` tree read 846.7 ps of insertion and 485.2 ps
   of skew at SS on the global routes, and its build folder was lost before
   detailed route ended. Neither pass has a sign-off run. The eighth pass
-  (`runs/top_pass8.rst`) built the lane and the top's first stages again
-  from an empty folder with unchanged figures (the lane signed off again,
-  SIGNOFF PASS), and read the tree: the latest registers are the readback's
-  `op_*` registers behind two gates (51) (+184 ps after the registers' mean on
-  placement parasitics), and their 145 um feed, which also clocked
-  registers, was routed on M2 and M3 and read 257 ps where the tree stage
-  estimated 85 ps. With the two tree changes the stage reads 647.6 ps of
-  insertion and 301.2 ps of skew at SS (702.9 and 371.5 ps before). The
-  flow's global route on them (`37e1294`) read setup -73.0 ps and hold
-  -47.1 ps at SS with no overflow, core_clk 766.4 / 382.4 ps (846.7 /
-  485.2 ps on the seventh pass). No detailed route has run on them, so the
-  top's routed setup and flat clock figures on the repaired lane are not
-  known.
+  (`runs/top_pass8.rst`) built both levels again and found the tree's
+  latest registers behind the readback's nested gate. The ninth pass
+  (`runs/top_pass9.rst`, `472b79a`) built both again from an empty folder:
+  the lane with `lane_pass7`'s figures and SIGNOFF PASS, the top's tree
+  stage at 579.3 ps of `core_clk` insertion and 227.8 ps of skew at SS on
+  placement parasitics (647.6 and 301.2 ps on the eighth pass) with 17
+  nested gates behind copies of their outer gates, and the flow's global
+  route at setup -48.3 ps and hold -21.1 ps at SS with no overflow, where
+  the tree reads 767.6 / 369.9 ps. No detailed route on them has finished,
+  so the top's routed setup and flat clock figures on the repaired lane are
+  not known.
 * **Post-route stages.** Three rounds of threshold swaps, lists and patch
   follow the route, then a closing swap. Each round's lists clock the port
   registers that stand off their clock's mean again, give far clock sinks a
@@ -142,7 +140,9 @@ a row names another record.
   (`signoff/pending`, row `flat_clocks`). The global router keeps a clock
   net on M4 to M7 only while no register clock pin is on it, so the top's
   tree stage takes the registers off every clock net that spans more than
-  40 um, behind leaf buffers (`runs/top_pass8.rst`).
+  40 um, behind leaf buffers (`runs/top_pass8.rst`). A gate nested in
+  another whose registers come late gets a copy of the outer gate beside
+  it, fed earlier from the outer gate's tree (`runs/top_pass9.rst`).
 * **Idle power.** The top draws about as much in idle as under the bench's
   workload: its clock tree and the lane-end status copies and record slices,
   which stay on the free clock (design review rows 23 and 24), are most of
