@@ -87,7 +87,8 @@ Top to the tree
 flow's threads (eight to placement, twelve from the stitch on), from
 22:01 UTC beside the lane's timing reports and sign-off. Placement and the
 stitch repeat the eighth pass (40,303 and 40,311 cells, setup -142.0 ps
-with ideal clocks and the chains in).
+with ideal clocks and the chains in). The placed picture equals the
+eighth pass's byte for byte (``runs/images/castres_spy_pass8_placed.png``).
 
 .. list-table::
    :header-rows: 1
